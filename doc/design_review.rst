@@ -1,0 +1,113 @@
+Design review
+=============
+
+The plan was reviewed once before design work, against the requirements alone,
+by working concrete cases through it. Each finding below keeps its failing case,
+its severity, the fix now in the specification and the test or run that covers
+it. The status column says what has been run so far and with what result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 18 12
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - A 45 um spine has 1,230 usable M4 and M6 tracks against about 1,250
+       signals beside a tap engine (1,560 if the pair adders drift to the engine).
+     - high
+     - Spine of 60 um (outline about 480 x 245 um). Pair adders in the spine
+       between the two partitions of a column. Two-beat gradient and tap transfer
+       as the fallback (loop 12 of 12).
+     - First top global route: overflow and congestion map in runs/.
+     - open: the top has not been routed yet.
+   * - R2
+     - The kit's RAM model ORs each write into the old word and starts at X, so
+       the first CMA update reads X and every symbol goes X. After 2048 windows
+       each word is the OR of two windows.
+     - high
+     - Own overwriting model (``rtl/fakeram_256x128_model.sv``) named as the
+       macro's model at both levels. No read of a word not written since the core
+       reset.
+     - Testbench run ``workload`` (over 2048 windows of random data);
+       gate simulation of the final netlists.
+     - see runs/
+   * - R3
+     - "Each update starts from taps that include the previous one" is false at
+       full rate. A model built on it mismatches from the second update.
+     - medium
+     - Stated as a delayed LMS by one update. Taps switch by cycle in RTL and
+       model. Largest stable step derived for this delay.
+     - Runs ``workload`` (full rate) and ``gaps`` (``win_valid`` gaps of 1 to 4
+       cycles), compared bit exactly with the model.
+     - see runs/
+   * - R4
+     - A core reset alone during an access leaves ``hreadyout`` low forever; a
+       fabric reset alone clears the bundle while the core captures it; a
+       one-cycle ERROR breaks AHB-Lite.
+     - high
+     - Four-phase handshake, request raised only with the acknowledge seen low.
+       Bundle registers without reset. Pending access ended with the two-cycle
+       ERROR when the core reset asserts. Reset minimum length covers both
+       synchronizers and a round trip.
+     - Runs ``reset_core``, ``reset_fabric`` and ``reset_both``; AHB protocol
+       assertions in every run.
+     - see runs/
+   * - R5
+     - With synchronous resets behind clock gates, the gated registers never see
+       an edge during reset and keep X; the first ``tap_load`` broadcasts X.
+     - high
+     - ``wleq_clock_gate`` ORs the domain's reset into its enable.
+     - Four-state reset simulation (no control output unknown after reset); gate
+       simulation from random starts.
+     - open: the four-state run is not written yet.
+   * - R6
+     - Rounding without saturation: an accumulator at 0x7F800 rounds to -128, a
+       gradient at 0x7FFFF wraps, the CMA error of about 2^22 wraps in 8 bits.
+     - high
+     - Saturation at every rounding and accumulation: symbols, error,
+       gradients, accumulators, rounded taps.
+     - Run ``sat``, directed to both limits of each, checked against the model.
+     - see runs/
+   * - R7
+     - DD errors across a core reset: a tag from before the reset passes the age
+       test and is paired with a new or never-written window.
+     - medium
+     - Accepted age also bounded by the windows taken since the core reset,
+       saturating at 2048. Others refused and counted.
+     - Run ``dd``: core reset alone during DD traffic with tags continuing across
+       it, drop counters read back.
+     - see runs/
+   * - R8
+     - A configuration budget of about 40 pins is short of the 51 needed.
+     - low
+     - 51 configuration pins (mode 2, update enable 1, three radii of 16).
+     - Partition pin count in the floorplan report.
+     - see runs/
+   * - R9
+     - The top's own logic was estimated at 14,000 cells, where its registers
+       alone suggest 20,000 to 24,000.
+     - medium
+     - The first synthesis counts the top, and the plan takes that count.
+     - First synthesis cell counts in runs/ and the README.
+     - see runs/
+   * - R10
+     - Unbalanced chains: partitions about 525 flip-flops, top core chains about
+       1,750.
+     - low
+     - Twelve top core chains and one fabric chain, ``scan_in[44:0]`` and
+       ``scan_out[44:0]``.
+     - Scan shift simulation through every chain, with chain lengths.
+     - open: chains are not stitched yet.
+   * - R11
+     - Vt recovery to 35% of logic cells alone leaves the top near 24% RVT of all
+       cells.
+     - medium
+     - Count every standard cell of the final netlist, flip-flops and clock
+       buffers included, physical cells left out. Recovery stops at 35%.
+     - Vt count script at both levels on the final netlists.
+     - open: no final netlist yet.

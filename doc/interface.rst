@@ -1,0 +1,348 @@
+Whirligig-WLEQ interface
+========================
+
+This is what the slice shows at its ports and registers. The function, number
+formats and pipelines behind it are in the Whirligig-WLEQ slice specification.
+Cycle ``n`` is the ``core_clk`` period that ends with rising edge ``n``, and a
+signal is "presented in cycle ``n``" when it is on the port during that period.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 1.203 ns
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low, asserted asynchronously
+   * - ``fabric_clk``
+     - in
+     - 1
+     -
+     - fabric clock, 2.5 ns, asynchronous to ``core_clk``
+   * - ``fabric_rst_n``
+     - in
+     - 1
+     - async
+     - fabric reset, active low, asserted asynchronously
+   * - ``win_valid``
+     - in
+     - 1
+     - core
+     - a window is presented in this cycle
+   * - ``win_data``
+     - in
+     - 288
+     - core
+     - window of twelve samples per polarization
+   * - ``sym_valid``
+     - out
+     - 1
+     - core
+     - symbols are presented in this cycle
+   * - ``sym_data``
+     - out
+     - 128
+     - core
+     - four symbols per polarization
+   * - ``sym_tag``
+     - out
+     - 11
+     - core
+     - sequence number of the window the symbols came from
+   * - ``err_valid``
+     - in
+     - 1
+     - core
+     - a decision-directed error transfer is presented
+   * - ``err_tag``
+     - in
+     - 11
+     - core
+     - ``sym_tag`` of the symbols the errors belong to
+   * - ``err_data``
+     - in
+     - 128
+     - core
+     - eight errors, laid out as ``sym_data``
+   * - ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hwdata[31:0]``, ``hready``
+     - in
+     -
+     - fabric
+     - AHB-Lite slave inputs
+   * - ``hrdata[31:0]``, ``hreadyout``, ``hresp``
+     - out
+     -
+     - fabric
+     - AHB-Lite slave outputs
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, also the clock gates' test enable
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - bypasses the reset synchronizers
+   * - ``scan_in[44:0]``, ``scan_out[44:0]``
+     - in, out
+     - 45
+     -
+     - chains 0 to 31: partitions (chain ``4j + b`` is chain ``b`` of partition
+       ``j`` in the order X0, X1, X2, X3, Y0, Y1, Y2, Y3); 32 to 43: top core
+       chains; 44: fabric chain
+
+There is no backpressure. A window is taken in every cycle in which
+``win_valid`` is high and the core domain is out of reset, and ``sym_valid`` is
+high exactly 10 cycles later. ``sym_valid``, ``sym_tag`` and ``sym_data`` are zero
+in every other cycle. The window layout, the symbol layout and the sequence number
+are defined in the specification (Data formats, Pipelines).
+
+Partition ports
+---------------
+
+Every partition input and output is registered next to its pin. Widths are given
+at ``TAPS`` = 5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``core_clk``
+     - in
+     - 1
+     - core clock
+   * - ``core_rst_n``
+     - in
+     - 1
+     - reset, synchronous to ``core_clk``, active low
+   * - ``win_valid``, ``win_seq``
+     - in
+     - 1, 11
+     - window qualifier and sequence number
+   * - ``win_data``
+     - in
+     - 24 x TAPS = 120
+     - this position's partition window
+   * - ``tap_load``, ``tap_data``
+     - in
+     - 1, 64 x TAPS = 320
+     - taps of this polarization, loaded when ``tap_load`` is high
+   * - ``err_valid``, ``err_tag``, ``err_data``
+     - in
+     - 1, 11, 16
+     - returned error of this position and polarization
+   * - ``cfg_mode``
+     - in
+     - 2
+     - 0 CMA, 1 RDE, 2 and 3 DD
+   * - ``cfg_update_en``
+     - in
+     - 1
+     - updates enabled
+   * - ``cfg_radius0``, ``cfg_radius1``, ``cfg_radius2``
+     - in
+     - 16 each
+     - radii squared
+   * - ``sym_valid``, ``sym_data``
+     - out
+     - 1, 16
+     - filtered symbol
+   * - ``grad_valid``, ``grad_data``
+     - out
+     - 1, 80 x TAPS = 400
+     - gradients of one update
+   * - ``err_dropped``
+     - out
+     - 1
+     - an update tag was refused (one cycle pulse)
+   * - ``scan_en``, ``test_mode``, ``scan_in[3:0]``, ``scan_out[3:0]``
+     - in, out
+     - 10
+     - scan
+
+Registers
+---------
+
+The slave decodes ``haddr[11:2]``. ``hsize`` is ignored and every access is a
+32-bit word. Bits not listed read as zero and are ignored on write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Bits
+     - Reset
+     - Side
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x574C4500 + ``TAPS``
+     -
+     - fabric
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - [1:0] mode (0 CMA, 1 RDE, 2 DD, 3 DD), [4] update enable, [11:8]
+       X step shift ``mu``, [15:12] Y step shift ``mu``
+     - 0x0000_8800
+     - core
+   * - 0x008
+     - ``RADIUS0``
+     - RW
+     - [15:0] radius squared of the CMA ring and the inner RDE ring
+     - 0x1200
+     - core
+   * - 0x00C
+     - ``RADIUS1``
+     - RW
+     - [15:0] middle RDE ring
+     - 0x2400
+     - core
+   * - 0x010
+     - ``RADIUS2``
+     - RW
+     - [15:0] outer RDE ring
+     - 0x3600
+     - core
+   * - 0x014
+     - ``DROP_X``
+     - RO
+     - [15:0] refused update tags of the X cluster, saturating at 0xFFFF
+     - 0
+     - core
+   * - 0x018
+     - ``DROP_Y``
+     - RO
+     - [15:0] the same for the Y cluster
+     - 0
+     - core
+   * - 0x100 + 4i
+     - ``TAP_X[i]``
+     - RW
+     - [19:0] accumulator ``A_i`` of polarization X; reads sign extended
+     - see below
+     - core
+   * - 0x200 + 4i
+     - ``TAP_Y[i]``
+     - RW
+     - the same for Y
+     - see below
+     - core
+
+``i`` runs from 0 to ``8*TAPS`` - 1 and is the tap index of the specification.
+The accumulators reset to 0x40000 at the two direct centre taps of each
+polarization and to zero elsewhere. Every other address is unmapped: it answers
+OKAY without wait states, reads as zero and ignores writes.
+
+``DROP_X`` counts each cycle in which any X partition pulses ``err_dropped``. The
+count is loaded two edges after the pulse, at edge ``m+6`` for an error presented
+in cycle ``m``. ``DROP_Y`` does the same for the Y cluster, at edge ``m+5``.
+
+``CTRL`` and the radii must only be changed while no window and no error has been
+presented for 20 cycles, because the partitions and tap engines pick them up a few
+edges apart. Tap accumulators can be written at any time.
+
+Transfer timing
+---------------
+
+Fabric edge ``f`` is a rising edge of ``fabric_clk``. A transfer is taken at edge
+``f`` when ``hsel``, ``htrans[1]`` and ``hready`` are high and the slave shows
+``hreadyout`` high in the cycle that ends with ``f``.
+
+A transfer to ``ID`` or to an unmapped address completes in its first data-phase
+cycle: ``hreadyout`` stays high, ``hresp`` is low and ``hrdata`` holds the read
+value (zero for a write).
+
+A transfer to a core register keeps ``hreadyout`` low from its first data-phase
+cycle until it completes. The fabric side works at each edge in this order:
+
+1. If the synchronized core reset shows the core in reset, the transfer ends with
+   ERROR: the request is dropped, ``hresp`` is high with ``hreadyout`` low for one
+   cycle, and then ``hresp`` and ``hreadyout`` are high for one cycle.
+2. Else, if no request is raised yet and the synchronized acknowledge is low, the
+   write data is loaded from ``hwdata`` and the request is raised.
+3. Else, if the request is raised and the synchronized acknowledge is high, the
+   request is dropped and the transfer completes: ``hreadyout`` is high for one
+   cycle with ``hresp`` low and, for a read, ``hrdata`` holding the value.
+
+The core side carries the access out at the third core edge after the request
+rises (two synchronizer edges and the acting edge): a write loads the register at
+that edge, a read takes the value the register held just before it, and the
+acknowledge rises at that edge. The acknowledge falls at the third core edge after
+the request falls. The synchronized core reset and acknowledge reach the fabric
+side through two flip-flops each, so the fabric logic sees a change at its second
+edge after it. ``hrdata`` is zero in every cycle other than the completing cycle
+of a read. Where two edges of the clocks coincide, each side sees the other's
+value from before the edge.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - History write and history read on the same edge
+     - The read wins. The write waits one cycle in the holding register. No word
+       that is read can be the word being written (specification, History RAM).
+   * - AHB write to a tap accumulator and a tap update on the same edge
+     - The AHB write sets that accumulator and its update is lost. The other
+       accumulators take the update. ``tap_load`` follows at the next edge.
+   * - AHB write to a tap accumulator on any other edge
+     - The accumulator is set; the broadcast and the partitions follow as after an
+       update (taps in use three edges later).
+   * - AHB read of a tap accumulator on the edge of an update
+     - The value from before the update is read.
+   * - AHB access that starts while the core is in reset
+     - ERROR, nothing is written.
+   * - AHB access waiting when the core reset asserts
+     - ERROR. A write that the core side carried out before its reset is undone by
+       that reset.
+   * - Core reset alone during traffic
+     - Symbols already in flight may appear up to the 3rd edge after the pin
+       falls, then ``sym_valid`` stays low. Taps, registers and counters reset.
+   * - Fabric reset alone during a core access
+     - The slave returns to idle. A raised request may still be carried out once
+       by the core side; its response is lost. The next access waits until the
+       acknowledge is seen low.
+   * - First access after either reset
+     - Served normally. After a core reset an access started before the core is
+       out of reset, as seen through the synchronizer, ends with ERROR.
+   * - Error tag older than 2040 windows, younger than 10, older than the windows
+       taken since the core reset, or within three cycles of an accepted one
+     - Refused: ``err_dropped`` pulses and the cluster's drop counter counts it.
+   * - Error tag that is not 0 modulo 8, or error port in CMA or RDE mode
+     - Ignored, not counted.
+   * - Error tag from before a core reset
+     - Refused by the rule on windows since reset until that many windows have
+       been taken again.
+
+Resets
+------
+
+Each reset pin must be held low for at least 30 ns while both clocks run. After
+``core_rst_n`` rises, the first window taken is the one presented in the cycle that
+ends with the 6th rising edge of ``core_clk``. After ``core_rst_n`` falls, the core
+domain is in reset from the 4th edge. The fabric side is in reset from the first
+``fabric_clk`` edge after ``fabric_rst_n`` falls, and leaves it at the 3rd edge
+after ``fabric_rst_n`` rises: a transfer can be taken at that edge.

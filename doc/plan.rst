@@ -1,0 +1,509 @@
+Whirligig-WLEQ slice specification
+==================================
+
+The slice is a widely linear adaptive 4x4 real equalizer for one eighteenth of a
+400ZR line. Every core clock it takes a window of T/2-spaced samples from the
+dispersion compensator, produces four symbols per polarization, and adapts its 80
+real taps from its own symbols. It is built as eight hardened copies of one
+partition (``wleq_partition``) under a top level (``wleq_slice``) that
+distributes windows, sums gradients, keeps the taps and holds an AHB-Lite
+register slave. This document is the specification: function, number formats,
+pipelines, memories, resets, register access, floorplan and clocking. The ports
+and registers are tabled in the interface description (Whirligig-WLEQ interface).
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Use
+   * - ``core_clk``
+     - 1.203 ns (831.16 MHz, 59.84375 GBd over 72)
+     - datapath, taps, core side of the registers
+   * - ``fabric_clk``
+     - 2.5 ns (400 MHz), asynchronous to ``core_clk``
+     - AHB-Lite slave
+
+There are two modes. In functional mode (``func``) ``scan_en`` and
+``test_mode`` are low. In scan shift mode (``shift``) both clocks run at 10 ns
+and ``scan_en`` is high. Timing is signed off at SS with 5% on-chip variation,
+a setup uncertainty of 36 ps and a hold uncertainty of 8 ps.
+
+Data formats
+------------
+
+All numbers are two's complement. A sample is a 6-bit I and a 6-bit Q value,
+packed as a 12-bit word with I in the upper six bits.
+
+The window ``win_data[287:0]`` holds twelve samples per polarization. Samples 0 to
+3 are the overlap samples from the neighbouring slice and samples 4 to 11 are this
+slice's own eight. Polarization X occupies bits 143 to 0 and Y bits 287 to 144.
+Sample ``n`` of polarization ``P`` (X = 0, Y = 1) is at bits
+``[144P + 12n + 11 : 144P + 12n]``.
+
+A filter row of ``TAPS`` taps (``wleq_pkg::TAPS``, 5, accepted range 3 to 5)
+uses, for symbol position ``k`` (0 to 3) and tap ``t`` (0 to ``TAPS`` - 1), the
+sample
+
+    n(k, t) = 2k + 1 + t + (5 - TAPS) / 2       (integer division)
+
+so that at ``TAPS`` = 5 symbol ``k`` uses samples 2k+1 to 2k+5, and the
+centre tap ``tc = TAPS / 2`` always lands on sample 2k+3.
+
+Every filter row has four real inputs ``c``: 0 = X I, 1 = X Q, 2 = Y I,
+3 = Y Q, and two real outputs ``r``: 0 = I, 1 = Q. The partition window
+``win_data[24*TAPS-1:0]`` holds, for each ``t``, the X sample ``n(k, t)`` at
+bits ``[24t + 11 : 24t]`` and the Y sample at ``[24t + 23 : 24t + 12]``.
+Both partitions of a symbol position take the same partition window.
+
+A tap index is ``i = (4r + c) * TAPS + t``, 0 to ``8*TAPS`` - 1 (40 at
+``TAPS`` = 5). Taps in use are 8-bit, with 64 standing for 1.0, and tap ``i`` is
+at bits ``[8i + 7 : 8i]`` of ``tap_data``. Gradients are 10-bit, gradient
+``i`` at ``[10i + 9 : 10i]`` of ``grad_data``. Each polarization keeps its
+taps in 20-bit accumulators ``A``.
+
+Symbols and returned errors are 16-bit words of an 8-bit I (upper byte) and an
+8-bit Q. At the top, symbol position ``p`` of polarization ``q`` is at bits
+``[16(4q + p) + 15 : 16(4q + p)]`` of ``sym_data`` and of ``err_data``.
+
+Arithmetic
+----------
+
+Every rounding is "add half, then shift right arithmetically", and every result
+that is narrowed saturates to its range. ``sat_N`` clamps to
+``[-2^(N-1), 2^(N-1) - 1]`` and ``>>>`` is the arithmetic shift.
+``x_c[t]`` is component ``c`` of sample ``n(k, t)`` and ``h_r,c[t]`` the
+8-bit tap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Definition
+     - Width before narrowing
+   * - filter sum
+     - ``S_r = sum over c, t of h_r,c[t] * x_c[t]``
+     - 18 bits (20 products at ``TAPS`` = 5)
+   * - symbol
+     - ``y_r = sat8((S_r + 8) >>> 4)``
+     - 8 bits
+   * - modulus
+     - ``m = y_0^2 + y_1^2``
+     - 16 bits unsigned, at most 32768
+   * - radius
+     - ``R = radius0`` in constant-modulus mode, the nearest ring in
+       radius-directed mode (below)
+     - 16 bits unsigned
+   * - distance
+     - ``d = R - m``
+     - 18 bits
+   * - error (CMA, RDE)
+     - ``e_r = sat8((y_r * d + 2048) >>> 12)``
+     - 26 bits
+   * - error (DD)
+     - ``e_r`` as returned on ``err_data``
+     - 8 bits
+   * - gradient
+     - ``g_r,c[t] = sat10((e_r * x_c[t] + 4) >>> 3)``
+     - 14 bits
+   * - cluster sum
+     - ``G_i = sum of g_i over the four symbol positions``
+     - 12 bits
+   * - step
+     - ``D_i = (G_i * 256) >>> mu``, with ``mu`` the polarization's step shift (0 to 15)
+     - 20 bits, exact
+   * - accumulator
+     - ``A_i = sat20(A_i + D_i)``
+     - 21 bits
+   * - tap in use
+     - ``h_i = sat8((A_i + 2048) >>> 12)``
+     - 9 bits
+
+The radius-directed ring is chosen from the three programmed radii squared,
+which software keeps in ascending order: ``radius0`` if ``2m < radius0 + radius1``,
+else ``radius1`` if ``2m < radius1 + radius2``, else ``radius2``.
+
+The saturation points can all be reached. For example an accumulator at
+``0x7F800`` gives a tap of +127 (``0x80000 >>> 12`` saturates), never -128, and a
+gradient product of -128 x -32 = 4096 saturates to +511. In constant-modulus mode
+``y * d`` reaches 2^22, far beyond the 8-bit error.
+
+At reset the accumulators hold ``0x40000`` (tap 64, unity gain) at the centre
+taps of the direct branch and zero elsewhere. For polarization X the direct taps
+are ``(r, c) = (0, 0)`` and ``(1, 1)``, and for Y they are ``(0, 2)`` and
+``(1, 3)``, each at ``t = tc``. With those taps ``y_r`` is four times the
+centre sample.
+
+Pipelines
+---------
+
+A register stage is counted by the rising edge of ``core_clk`` that loads it.
+A window presented at the west port in the cycle that ends with edge ``n`` is
+loaded by the west input register at edge ``n``. The two polarization clusters
+have the same length but split it differently, because the error return and the
+symbols leave at the east edge.
+
+.. list-table:: Sample to symbol (edge at which each register loads)
+   :header-rows: 1
+
+   * - Stage
+     - X cluster (west)
+     - Y cluster (east)
+   * - west input register, sequence number assigned
+     - n
+     - n
+   * - spine register
+     - n+1
+     - n+1
+   * - spine register at the Y cluster
+     - none
+     - n+2
+   * - partition window register
+     - n+2
+     - n+3
+   * - products
+     - n+3
+     - n+4
+   * - carry-save reduction of the 20-term sums
+     - n+4
+     - n+5
+   * - final add, round, saturate: symbol ``y`` (loop cycle 0)
+     - n+5
+     - n+6
+   * - partition symbol register
+     - n+6
+     - n+7
+   * - spine registers toward the east
+     - n+7, n+8
+     - n+8
+   * - east output register
+     - n+9
+     - n+9
+
+The symbols of the window presented in cycle ``n`` are therefore presented on
+``sym_data`` in cycle ``n+10``, a latency of 10 cycles against the limit of 11,
+with ``sym_tag`` equal to the window's sequence number. ``sym_valid``,
+``sym_tag`` and ``sym_data`` are zero in every cycle without symbols.
+
+The sequence number counts the windows accepted since the core reset, modulo
+2048. The first window after reset gets 0.
+
+Taps switch by cycle, not by window. The product register of the window
+presented in cycle ``n`` uses the taps that the partition tap register holds
+after edge ``n+2`` (X) or ``n+3`` (Y).
+
+Adaptation loop
+~~~~~~~~~~~~~~~
+
+In constant-modulus (CMA) and radius-directed (RDE) modes the update windows are
+those whose sequence number is 0 modulo 8. Loop cycle 0 is the edge at which the
+update window's symbol ``y`` is loaded.
+
+.. list-table:: CMA and RDE loop
+   :header-rows: 1
+
+   * - Loop edge
+     - Stage
+   * - 0
+     - symbol ``y`` registered
+   * - 1
+     - squares ``y_0^2``, ``y_1^2`` registered; history read address registered
+   * - 2
+     - ring choice and distance ``d`` registered; the RAM loads the read address
+   * - 3
+     - error ``e`` registered; history read data registered
+   * - 4
+     - gradient products rounded: partition gradient register (``grad_valid``)
+   * - 5
+     - pair sum register in the spine between the two partitions of a column
+   * - 6
+     - cluster sum and step shift registered in the tap engine
+   * - 7
+     - accumulators loaded
+   * - 8
+     - rounded taps in the broadcast register, ``tap_load`` high
+   * - 9
+     - partition tap register loaded
+   * - 10
+     - first product register that uses the new taps
+
+The loop is 10 cycles against the limit of 12. For the X cluster an update window
+presented in cycle ``n_s`` has loop edge 0 at ``n_s + 5``, so the first window
+that uses its taps is the one presented in cycle ``n_s + 12``. The testbench
+measures this at the ports: ``adapt_loop_cycles`` is the distance in cycles
+between the symbols of the update window and the first symbols that differ
+because of the update, less the 2 cycles between the product register and the
+symbol register.
+
+The two partitions of a column give their gradients in the same cycle, and so do
+the two columns of a cluster, because all four partitions of a cluster see every
+window in the same cycle. The pair sum is valid when both partitions' gradients
+are valid, and the tap engine adds when both pair sums are valid.
+
+Delayed LMS and the step size
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At full rate the next update window (``s + 8``) reaches its products at loop
+cycle 3 of update ``s``, long before the taps of update ``s`` arrive in loop
+cycle 10. So each gradient is formed with taps that lack the previous update: the
+loop is a delayed LMS with a delay of one update. With idle cycles between windows
+the delay shrinks. The model switches taps by cycle exactly as the hardware does,
+so the two agree for any pattern of ``win_valid``.
+
+We derive the largest stable step from the loop linearized around the ring. A
+tap change ``dh`` (real, 1.0 = 64) moves a symbol component by ``4 x dh``, the
+distance by ``-2 y (4 x dh)`` and the error by ``-8 y^2 x dh / 4096``. Through
+the gradient (divide by 8), the four positions (times 4), the step
+(``256 / 2^mu``) and the accumulator scale (``2^-18`` per LSB), one update moves
+the tap by
+
+    dh' = -dh * y^2 * P / 2^(21 + mu)
+
+where ``y^2`` is the mean square of one symbol component (about ``radius0 / 2``)
+and ``P`` is the sum of ``x^2`` over the twenty inputs of the row. For an LMS
+loop with a delay of ``D`` updates the gain ``g = y^2 P / 2^(21 + mu)`` must stay
+below ``2 sin(pi / (4D + 2))``, which is 2 without delay and 1 for ``D`` = 1. The
+largest stable step is therefore the smallest ``mu`` with
+
+    2^mu > radius0 * P / 2^22
+
+For example, samples with an RMS of 10 on each component give ``P`` = 2000, and
+with ``radius0`` = 4608 (symbols at an RMS of 48) the gain is 4.4 / 2^mu, so
+``mu`` = 3 (gain 0.55) is the largest stable step and ``mu`` = 2 (1.1) is not.
+Software must keep ``mu`` one or two above that bound, because the error
+saturates and the inputs are not white.
+
+Decision-directed path
+~~~~~~~~~~~~~~~~~~~~~~
+
+In decision-directed (DD) mode the carrier recovery returns, for every window it
+has decided, one transfer on ``err_valid``, ``err_tag`` and ``err_data`` with the
+window's tag. Only tags that are 0 modulo 8 (update tags) are used. The others
+are ignored and not counted.
+
+.. list-table:: DD error path (edge at which each register loads)
+   :header-rows: 1
+
+   * - Stage
+     - X cluster
+     - Y cluster
+   * - east error input register
+     - m
+     - m
+   * - spine registers
+     - m+1, m+2
+     - m+1
+   * - partition error register (DD edge 0)
+     - m+3
+     - m+2
+   * - age check, ``err_dropped``, history read address (DD edge 1)
+     - m+4
+     - m+3
+
+for a transfer presented in cycle ``m``. From DD edge 1 on, an accepted update
+follows the CMA loop table from loop edge 1: the RAM loads the address at edge 2,
+the error and the read data are registered at edge 3, and the gradient at edge 4.
+
+An update tag is accepted only if all of these hold at DD edge 0:
+
+* the mode is DD and updates are enabled,
+* its age, ``(next_seq - err_tag) mod 2048``, is at least 10 and at most 2040,
+* its age is at most the number of windows the partition has taken since the
+  core reset (a count that saturates at 2048),
+* no update tag was accepted in the previous three cycles.
+
+``next_seq`` is one more than the sequence number of the last window that the
+partition's window register loaded, or 0 before any window. A rejected update tag
+is dropped: ``err_dropped`` pulses at DD edge 1 and the cluster's drop counter
+counts it. The lower age bound of 10 is the slice's sample-to-symbol latency, so a
+tag for a window that cannot have left the slice yet is refused. The upper bound
+keeps the read clear of the rewrite of the same word 2048 windows later. The
+bound on windows since reset keeps tags from before a core reset away from the
+new history and from words never written (a tag of 8 or 992 from before the
+reset is refused until that many windows have passed again). The three-cycle rule
+keeps reads at least four cycles apart, so a postponed history write waits at
+most one cycle. At full rate these rules refuse no error that the carrier
+recovery presents between 0 and 2028 cycles after the cycle in which its symbols
+were presented.
+
+With ``err_valid`` low, or in CMA and RDE modes, the error port is ignored.
+
+History RAM
+-----------
+
+Each partition stores the partition window of every window whose sequence number
+is 0 modulo 8 in its 256 x 128 RAM (``fakeram_256x128`` behind
+``wleq_history_ram``), at address ``seq[10:3]``, in bits ``[24*TAPS-1:0]`` with
+zeros above. The history therefore spans 2048 windows. The write goes through a
+holding register: it is presented to the RAM in the cycle after the window
+register loads, and the RAM loads it at the next edge (window edge +2). The RAM
+is single port. When a read falls on the same edge, the read wins and the write
+waits in the holding register for one cycle. In CMA and RDE modes the read of
+update ``s`` is loaded at loop edge 2 (window edge +5), and the nearest write of
+another window comes at least three cycles away, so they never meet. In DD mode
+the read follows ``err_tag`` and can meet a write. The age rules make sure that
+the word read is never the one being written and has been written since the
+core reset.
+
+The kit's simulation model of ``fakeram_256x128`` ORs every write into the old
+word and starts at X. The project's model (``rtl/fakeram_256x128_model.sv``)
+overwrites, and is named as the macro's model at both levels.
+
+Register access
+---------------
+
+The AHB-Lite slave runs on ``fabric_clk``. The identification register answers
+from the fabric side. Every other register lives in the core domain and is
+reached through a four-phase request and acknowledge handshake. Unmapped
+addresses answer OKAY with zero wait states, read as zero and ignore writes.
+The register map and the exact response timing are in the interface description.
+
+The fabric side captures the address and direction of each core access at the
+address phase and the write data in the first data-phase cycle. Those bundle
+registers have no reset, so a fabric reset cannot change them while the core side
+captures them. A request is raised only when the synchronized acknowledge is low.
+The core side acts once on each rising request: it writes the register or loads
+the read data and raises the acknowledge in the same edge, and it lowers the
+acknowledge when the request has gone. Each direction crosses through a
+two-flop synchronizer.
+
+The fabric side also watches a synchronized copy of the core domain's reset,
+taken from the last register of the core reset pipeline (see Resets).
+An access that starts while the core is in reset, or is waiting when the core
+reset asserts, ends with the two-cycle AHB ERROR response and drops its request.
+An AHB write to a tap accumulator that meets a tap update on the same edge
+wins, and that tap's update is lost. The other taps take the update.
+
+Resets
+------
+
+``core_rst_n`` and ``fabric_rst_n`` are asserted asynchronously at the pins and
+leave reset through a two-flop synchronizer in their own domain, with an
+asynchronous clear. Every register behind them uses a synchronous reset, because
+no ASAP7 scan flip-flop has an asynchronous clear. In test mode the synchronizers
+are bypassed, so that the tester controls the reset directly.
+
+The synchronized core reset passes three further registers before any logic uses
+it: two in the top and the partition's own input register. The top's logic takes
+its copy from a third top register in parallel with the partitions' input
+registers. So the whole core domain of both levels
+enters and leaves reset on the same edge. Counting the rising edges of
+``core_clk`` after the pin changes:
+
+* after ``core_rst_n`` falls, registers load their reset values from the 4th
+  edge on, so windows presented up to the 3rd edge are still taken and symbols
+  still in flight may appear until then;
+* after ``core_rst_n`` rises, the logic leaves reset at the 6th edge, and the
+  window presented in the cycle that ends with that edge is the first one taken.
+
+While the core domain is in reset, ``sym_valid`` is low, the west port takes no
+window and the error port takes no error. The tap engines hold ``tap_load`` high
+during reset, so every partition loads the reset taps at the edge at which it
+leaves reset. The history RAM keeps its contents but is never read before it has
+been written again.
+
+A fabric reset alone returns the slave to idle with ``hreadyout`` high. A
+request that was already raised may still reach the core and be carried out once
+there, but its response is lost. A core reset alone clears the core registers,
+taps and counters to their reset values, and the fabric side answers any access
+that meets it with ERROR.
+
+Each reset pin must be held low for at least 30 ns with both clocks running
+(25 core cycles, 12 fabric cycles). That covers the core reset pipeline (six
+edges), the fabric side's view of the core reset (three fabric edges), the drop
+of a pending request and its way through the core synchronizer (one fabric edge
+and three core edges), so no request from before a core reset survives it.
+
+Clock gating and scan
+---------------------
+
+Clock gates are ICG cells behind ``wleq_clock_gate``, on the gradient unit, the
+history write path, the tap accumulators and the AHB registers, with ``scan_en``
+on the test enable. The wrapper ORs its domain's reset into the functional
+enable, because the gated registers have synchronous resets and would otherwise
+never see an edge while in reset.
+
+Every flip-flop is a scan flip-flop except the two stages of each synchronizer.
+A partition has four chains (``scan_in[3:0]``, ``scan_out[3:0]``). The top has
+twelve core chains and one fabric chain, and the 32 partition chains and 13 top
+chains reach ``scan_in[44:0]`` and ``scan_out[44:0]``. Each chain stays in one
+clock domain, so no lockup latch is needed. The RTL declares the scan ports and
+drives the top's own chain outputs low until the chains are stitched after
+synthesis.
+
+Floorplan and clocking
+----------------------
+
+The sizes below are the first plan. They are set again from the first synthesis
+and the first global route, and frozen at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - First size
+   * - partition
+     - 95 x 90 um, RAM flush with the east edge, pins facing west
+   * - partition pins
+     - every signal on the south (spine) edge, supply pins on M6 straps
+   * - partition rows
+     - north row X0, X1, Y0, Y1 placed R0; south row X2, X3, Y2, Y3 placed MX
+   * - vertical channels
+     - 10 um, plain (repeaters and clock only)
+   * - spine
+     - 60 um tall, full width, holding the top logic
+   * - west and east end strips
+     - 20 um, port registers
+   * - top outline
+     - about 480 x 245 um (2:1)
+
+The partition holds about 25,000 cells and the 1,404 um2 RAM. At about 0.13 um2
+a cell that is 3,300 um2 of cells, so the 8,550 um2 outline starts at 55%,
+near the 54% target at freeze. The spine carries about 1,250 signals beside a
+tap engine (a pair sum of 440, taps of 320, window slices of about 230, symbols,
+errors and configuration). A 60 um spine has 1,250 M4 and 940 M6 tracks, so
+after the router's 0.25 reduction this is about 60% of them. The top's only layer
+over the partitions is M7, so every west to east route runs in the spine.
+
+``core_clk`` enters at the middle of the south edge, rises in the centre channel
+to the spine and branches to the two tap engines and from each to the four clock
+pins of its cluster, in the middle of each partition's spine edge. The top tree
+is balanced against the partitions' insertion delay from their timing views.
+The top's column and cluster pair sums sit in the spine between the partitions
+they serve, so only pair sums travel to the tap engine. If the first top global
+route overflows, gradients and taps move in two beats of half width, which adds
+two cycles to the loop (12 of 12).
+
+Power
+-----
+
+The partitions build M1 and M2 rails with M5 and M6 straps, and their supply pins
+are the M6 straps. The top adds M7 straps and an M8 and M9 mesh, fed from bump
+source points under each bump. The static drop limit of 2.5% is shared as 0.75%
+inside a partition and 1.75% at the top, because the two drops add. Each RAM
+counts 4 mW.
+
+Threshold voltages
+------------------
+
+The set-up script removes every SLVT cell from the views that synthesis,
+placement, clock tree and repair see, so timing closes on LVT and RVT. After
+routing, a recovery step swaps cells with slack to RVT until RVT is at least 35% of
+the level's cells, a margin over the floor of 30%. The count covers every standard
+cell of the level's final netlist, flip-flops and clock buffers included, and
+leaves out only tap, fill and decap cells.
+
+Verification
+------------
+
+The reference model (``model/wleq_model.py``) is bit exact and cycle counted at
+the slice's ports. It writes each test case of ``tests/cases/`` as the inputs of
+every cycle and the outputs expected in every cycle. The testbench
+``wleq_slice_tb`` plays them against the RTL and compares every output in every
+cycle. The sustained constant-modulus workload prints ``FIGURE
+symbols_per_pol_cycle``, ``FIGURE sample_to_symbol_cycles`` and ``FIGURE
+adapt_loop_cycles``, and gives the activity for power. The partitions are
+tested where they stand, in the top's testbench.
