@@ -7,6 +7,7 @@
     "rtl/wleq_reset_sync.sv",
     "rtl/wleq_history_ram.sv",
     "rtl/wleq_filter_row.sv",
+    "rtl/wleq_error_return_check.sv",
     "rtl/wleq_error_unit.sv",
     "rtl/wleq_gradient_unit.sv",
     "rtl/wleq_partition.sv",

@@ -5,6 +5,7 @@
     "rtl/wleq_clock_gate.sv",
     "rtl/wleq_history_ram.sv",
     "rtl/wleq_filter_row.sv",
+    "rtl/wleq_error_return_check.sv",
     "rtl/wleq_error_unit.sv",
     "rtl/wleq_gradient_unit.sv",
     "rtl/wleq_partition.sv"

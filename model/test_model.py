@@ -1,0 +1,143 @@
+"""Checks of the reference model against figures worked by hand."""
+
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import wleq_model as model
+from wleq_model import CoreInputs, FabricInputs, X, Y
+
+
+def test_tap_rounding():
+    assert model.tap_from_accumulator(0x40000) == 64
+    assert model.tap_from_accumulator(0x7F7FF) == 127
+    assert model.tap_from_accumulator(0x7F800) == 127
+    assert model.tap_from_accumulator(0x7FFFF) == 127
+    assert model.tap_from_accumulator(-0x80000) == -128
+    assert model.tap_from_accumulator(0x7FF) == 0
+    assert model.tap_from_accumulator(0x800) == 1
+    assert model.tap_from_accumulator(-0x800) == 0
+    assert model.tap_from_accumulator(-0x801) == -1
+
+
+def test_gradient_limits():
+    inputs = [[-32] * model.TAPS, [31] * model.TAPS, [0] * model.TAPS, [1] * model.TAPS]
+    g = model.gradients((-128, 127), inputs)
+    assert g[model.tap_index(0, 0, 0)] == 511
+    assert g[model.tap_index(0, 1, 0)] == -496
+    assert g[model.tap_index(1, 0, 0)] == -508
+    assert g[model.tap_index(1, 3, 0)] == 16
+    assert g[model.tap_index(0, 3, 0)] == -16
+
+
+def test_step_and_accumulator():
+    samples = [[(-32, -32)] * 12, [(-32, -32)] * 12]
+    steps = model.cluster_steps([(-128, -128)] * 4, samples, 0)
+    assert steps == [2044 * 256] * model.TAPS_PER_ROW
+    steps = model.cluster_steps([(-128, -128)] * 4, samples, 15)
+    assert steps[0] == 15
+    assert model.saturate(0x7FC00 + 523264, 20) == 0x7FFFF
+    assert model.saturate(-524288 - 1, 20) == -524288
+    assert (-1 * 256) >> 15 == -1
+
+
+def test_symbol_and_error():
+    taps = [model.tap_from_accumulator(a) for a in model.reset_accumulators(X)]
+    samples = [[(31, -32)] * 12, [(5, 7)] * 12]
+    inputs = model.partition_inputs(samples, 0)
+    assert model.filter_symbol(taps, inputs) == [124, -128]
+    taps_y = [model.tap_from_accumulator(a) for a in model.reset_accumulators(Y)]
+    assert model.filter_symbol(taps_y, inputs) == [20, 28]
+    # y = 124, m = 15376, d = 4608 - 15376: y * d / 4096 = -326 saturates
+    assert model.blind_error([124, 0], model.MODE_CMA, (4608, 0, 0)) == [-128, 0]
+    # y = 16, d = 65535 - 256: 255 saturates
+    assert model.blind_error([16, 0], model.MODE_CMA, (65535, 0, 0)) == [127, 0]
+    # y = 8, d = 4608 - 64 = 4544: (36352 + 2048) >> 12 = 9
+    assert model.blind_error([8, 0], model.MODE_CMA, (4608, 0, 0)) == [9, 0]
+    assert model.round_shift(2047, 12) == 0
+    assert model.round_shift(2048, 12) == 1
+    assert model.round_shift(-2048, 12) == 0
+    assert model.round_shift(-2049, 12) == -1
+
+
+def test_rings():
+    radii = (600, 2600, 4700)
+    assert model.ring_radius(1599, model.MODE_RDE, radii) == 600
+    assert model.ring_radius(1600, model.MODE_RDE, radii) == 2600
+    assert model.ring_radius(3649, model.MODE_RDE, radii) == 2600
+    assert model.ring_radius(3650, model.MODE_RDE, radii) == 4700
+    assert model.ring_radius(3650, model.MODE_CMA, radii) == 600
+
+
+def test_layout():
+    offset = (5 - model.TAPS) // 2
+    assert [model.sample_index(k, 0) for k in range(4)] == [1 + offset, 3 + offset, 5 + offset, 7 + offset]
+    assert model.sample_index(3, model.CENTRE_TAP) == 9
+    assert model.tap_index(1, 3, model.TAPS - 1) == 8 * model.TAPS - 1
+    samples = [[(n - 16, 15 - n) for n in range(12)], [(n, -n) for n in range(12)]]
+    packed = model.pack_window(samples)
+    assert model.window_samples(packed) == samples
+    assert (packed >> (144 + 12 * 2)) & 0xFFF == (2 << 6) | (-2 & 0x3F)
+    assert [i for i, a in enumerate(model.reset_accumulators(X)) if a] == [model.tap_index(0, 0, model.CENTRE_TAP), model.tap_index(1, 1, model.CENTRE_TAP)]
+    assert [i for i, a in enumerate(model.reset_accumulators(Y)) if a] == [model.tap_index(0, 2, model.CENTRE_TAP), model.tap_index(1, 3, model.CENTRE_TAP)]
+
+
+def run_slice(rows, core_start=1500, fabric_start=1700, release=40400):
+    """Drive the core port from a list of row inputs; returns the outputs per row."""
+    slice_model = model.Slice(core_start, fabric_start)
+    slice_model.set_reset(release, core_level=1, fabric_level=1)
+    outputs = []
+    while slice_model.core_edge < len(rows):
+        for domain, edge, out in slice_model.advance():
+            if domain == "core":
+                outputs.append(out)
+                slice_model.core_inputs = rows[edge]
+    return slice_model, outputs
+
+
+def test_latency_and_first_window():
+    window = model.pack_window([[(1, 2)] * 12, [(3, 4)] * 12])
+    rows = [CoreInputs(win_valid=1, win_data=window) for _ in range(80)]
+    slice_model, outputs = run_slice(rows)
+    release_edge = slice_model.first_core_edge_after(40400)
+    first_taken = release_edge + 5
+    # Window of row r is taken at edge r + 1 and shows in row r + 10
+    first_symbol_row = first_taken + 9
+    assert not any(o.sym_valid for o in outputs[:first_symbol_row])
+    assert outputs[first_symbol_row].sym_valid
+    assert outputs[first_symbol_row].sym_tag == 0
+    assert outputs[first_symbol_row + 1].sym_tag == 1
+    assert (outputs[first_symbol_row].sym_data & 0xFFFF) == (4 << 8) | 8
+
+
+def test_register_access_timing():
+    slice_model = model.Slice(1500, 1700)
+    slice_model.set_reset(40400, core_level=1, fabric_level=1)
+    request_time = None
+    act_edge = None
+    while slice_model.fabric_edge < 60:
+        for domain, edge, _ in slice_model.advance():
+            if domain == "fabric":
+                inputs = FabricInputs(hready=1)
+                if edge == 30:
+                    inputs = FabricInputs(hsel=1, haddr=0x008, htrans=2, hwrite=1, hready=1)
+                if edge == 31:
+                    inputs.hwdata = 0xABCD
+                slice_model.fabric_inputs = inputs
+                if slice_model.fabric.request and request_time is None:
+                    request_time = slice_model.fabric_time(edge)
+            elif slice_model.core.radii[0] == 0xABCD and act_edge is None:
+                act_edge = edge
+    assert act_edge == slice_model.first_core_edge_after(request_time) + 2
+
+
+def main():
+    tests = [value for name, value in sorted(globals().items()) if name.startswith("test_")]
+    for test in tests:
+        test()
+        print("ok  " + test.__name__)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,155 @@
+// AHB-Lite register slave, fabric side of the core register handshake
+//
+// ID and unmapped addresses are answered here without wait states. For a core
+// register we raise the request once the synchronized acknowledge is low and
+// complete when the acknowledge comes back. If the synchronized core reset
+// shows the core in reset, the access ends with the two-cycle ERROR instead.
+module wleq_ahb_slave
+  import wleq_pkg::*;
+(
+  input  logic                fabric_clk,
+  input  logic                fabric_reset,
+  input  logic                scan_en,
+
+  // Word addresses, and no register is wider than 20 bits
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic                hsel,
+  input  logic [11:0]         haddr,
+  input  logic [1:0]          htrans,
+  input  logic                hwrite,
+  input  logic [31:0]         hwdata,
+  // verilator lint_on UNUSEDSIGNAL
+  input  logic                hready,
+  output logic [31:0]         hrdata,
+  output logic                hreadyout,
+  output logic                hresp,
+
+  output logic                request,
+  output logic [9:0]          bundle_address,
+  output logic                bundle_write,
+  output logic [ACC_BITS-1:0] bundle_write_data,
+  input  logic                acknowledge,
+  input  logic [31:0]         read_data,
+  input  logic                core_reset_n
+);
+
+  // Synchronizers from the core domain
+  logic acknowledge_seen;
+  logic core_running;
+
+  wleq_sync u_acknowledge_sync (
+    .clk(fabric_clk),
+    .d(acknowledge),
+    .q(acknowledge_seen)
+  );
+
+  wleq_sync u_core_reset_sync (
+    .clk(fabric_clk),
+    .d(core_reset_n),
+    .q(core_running)
+  );
+
+  // Address phase decode
+  logic [9:0] word;
+  logic       taken;
+  logic       hit_id;
+  logic       hit_core;
+  logic       tap_in_range;
+
+  assign word = haddr[11:2];
+  assign taken = hsel & htrans[1] & hready & hreadyout;
+  assign hit_id = word == ADDR_ID[11:2];
+  assign tap_in_range = word[5:0] < 6'(TAPS_PER_ROW);
+  assign hit_core = (word >= ADDR_CTRL[11:2] && word <= ADDR_DROP_Y[11:2])
+                 || (word[9:6] == ADDR_TAP_X[11:8] && tap_in_range)
+                 || (word[9:6] == ADDR_TAP_Y[11:8] && tap_in_range);
+
+  // Transfer state
+  typedef enum logic [1:0] {
+    IDLE,
+    WAIT,
+    ERROR
+  } state_t;
+
+  state_t state;
+  logic   start_core;
+  logic   raise;
+
+  // Both also load the bundle, which must hold still during a fabric reset
+  assign start_core = taken & hit_core & ~fabric_reset;
+  assign raise = (state == WAIT) & core_running & ~request & ~acknowledge_seen & ~fabric_reset;
+
+  always_ff @(posedge fabric_clk) begin
+    if (fabric_reset) begin
+      state <= IDLE;
+      request <= 1'b0;
+      hreadyout <= 1'b1;
+      hresp <= 1'b0;
+      hrdata <= '0;
+    end else begin
+      hrdata <= '0;
+      case (state)
+        IDLE: begin
+          hresp <= 1'b0;
+          if (start_core) begin
+            state <= WAIT;
+            hreadyout <= 1'b0;
+          end else if (taken && hit_id && !hwrite) begin
+            hrdata <= ID_VALUE;
+          end
+        end
+        WAIT: begin
+          if (!core_running) begin
+            state <= ERROR;
+            request <= 1'b0;
+            hresp <= 1'b1;
+          end else if (raise) begin
+            request <= 1'b1;
+          end else if (request && acknowledge_seen) begin
+            state <= IDLE;
+            request <= 1'b0;
+            hreadyout <= 1'b1;
+            if (!bundle_write) begin
+              hrdata <= read_data;
+            end
+          end
+        end
+        default: begin
+          state <= IDLE;
+          hreadyout <= 1'b1;
+        end
+      endcase
+    end
+  end
+
+  // Bundle registers. They have no reset, so a fabric reset cannot change
+  // them while the core side may still be reading them.
+  logic address_clock;
+  logic data_clock;
+
+  wleq_clock_gate u_address_gate (
+    .clock(fabric_clk),
+    .enable(start_core),
+    .reset(1'b0),
+    .test_enable(scan_en),
+    .gated_clock(address_clock)
+  );
+
+  always_ff @(posedge address_clock) begin
+    bundle_address <= word;
+    bundle_write <= hwrite;
+  end
+
+  wleq_clock_gate u_data_gate (
+    .clock(fabric_clk),
+    .enable(raise),
+    .reset(1'b0),
+    .test_enable(scan_en),
+    .gated_clock(data_clock)
+  );
+
+  always_ff @(posedge data_clock) begin
+    bundle_write_data <= hwdata[ACC_BITS-1:0];
+  end
+
+endmodule

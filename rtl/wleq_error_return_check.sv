@@ -1,0 +1,67 @@
+// Decides whether a returned update tag starts an update. The decision is
+// made on what the registers hold after the error register loads (DD edge 0)
+// and is registered with the history read address at DD edge 1. A tag is
+// taken when its age lies in the window the history can serve, the partition
+// has seen that many windows since reset, and no tag was taken in the three
+// cycles before. Update tags that fail are refused and counted upstream.
+module wleq_error_return_check
+  import wleq_pkg::*;
+(
+  input  logic                clock,
+  input  logic                reset,
+  input  logic                mode_dd,
+  input  logic                update_enable,
+  input  logic                window_load,
+  input  logic [SEQ_BITS-1:0] last_window_seq,
+  input  logic                error_valid,
+  input  logic [SEQ_BITS-1:0] error_tag,
+  output logic                accept,
+  output logic                refuse
+);
+
+  // Windows since reset
+  // The rule saturates this count at 2048. We stop it at 2047 instead, which
+  // decides every tag the same way because an age above 2040 is refused anyway.
+  logic [SEQ_BITS-1:0] window_count;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      window_count <= '0;
+    end else if (window_load && window_count != '1) begin
+      window_count <= window_count + 1'b1;
+    end
+  end
+
+  // Age against the next sequence number, modulo 2048
+  logic [SEQ_BITS-1:0] age;
+  logic                age_in_range;
+  logic                age_seen;
+
+  assign age = last_window_seq - error_tag + 1'b1;
+  assign age_in_range = (age >= SEQ_BITS'(MIN_ERROR_AGE)) && (age <= SEQ_BITS'(MAX_ERROR_AGE));
+  assign age_seen = age <= window_count;
+
+  // Tags taken in the last three cycles
+  logic [2:0] accept_history;
+  logic       busy;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      accept_history <= '0;
+    end else begin
+      accept_history <= {accept_history[1:0], accept};
+    end
+  end
+
+  assign busy = |accept_history;
+
+  // Decision
+  logic update_tag;
+  logic usable;
+
+  assign update_tag = error_valid && mode_dd && (error_tag[2:0] == 3'd0);
+  assign usable = update_enable && age_in_range && age_seen && !busy;
+  assign accept = update_tag && usable;
+  assign refuse = update_tag && !usable;
+
+endmodule
