@@ -142,7 +142,14 @@ module wleq_slice_tb;
   int fabric_checked;
 
   // Failure reporting
+  // $finish ends the run only after the current time step, so the verdict
+  // is printed once and nothing is reported after it.
+  bit finished = 1'b0;
+
   task automatic finish_run();
+    if (finished)
+      return;
+    finished = 1'b1;
     if (failures == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -152,6 +159,8 @@ module wleq_slice_tb;
   endtask
 
   task automatic report(string text);
+    if (finished)
+      return;
     failures++;
     if (failures <= REPORT_LIMIT)
       $display("%s", text);
@@ -691,6 +700,46 @@ module wleq_slice_tb;
     end
   end
 
+  // Players, started once the case is loaded
+  // These are separate processes rather than a fork, because a fork in the
+  // main process does not compile with split C++ functions in Verilator 5.046.
+  // Both flags have initial values, so a random start state cannot set them.
+  bit case_loaded = 1'b0;
+  int players_done = 0;
+
+  initial begin
+    wait (case_loaded);
+    drive_core_clock();
+  end
+
+  initial begin
+    wait (case_loaded);
+    drive_fabric_clock();
+  end
+
+  initial begin
+    wait (case_loaded);
+    watchdog();
+  end
+
+  initial begin
+    wait (case_loaded);
+    play_resets();
+    players_done++;
+  end
+
+  initial begin
+    wait (case_loaded);
+    play_core();
+    players_done++;
+  end
+
+  initial begin
+    wait (case_loaded);
+    play_fabric();
+    players_done++;
+  end
+
   // Run
   initial begin
     bit ok;
@@ -751,20 +800,13 @@ module wleq_slice_tb;
     figure_update_row = -1;
 
     load_case(ok);
-    if (!ok)
+    if (!ok) begin
       finish_run();
+      wait (1'b0);
+    end
 
-    fork
-      drive_core_clock();
-      drive_fabric_clock();
-      watchdog();
-    join_none
-
-    fork
-      play_resets();
-      play_core();
-      play_fabric();
-    join
+    case_loaded = 1'b1;
+    wait (players_done == 3);
 
     report_figures();
 
