@@ -30,8 +30,8 @@ module wleq_core_regs
 
   output logic [1:0]             cfg_mode,
   output logic                   cfg_update_en,
-  output logic [3:0]             cfg_mu_x,
-  output logic [3:0]             cfg_mu_y,
+  output logic [3:0]             ctrl_mu_x,
+  output logic [3:0]             ctrl_mu_y,
   output logic [RADIUS_BITS-1:0] cfg_radius0,
   output logic [RADIUS_BITS-1:0] cfg_radius1,
   output logic [RADIUS_BITS-1:0] cfg_radius2
@@ -133,12 +133,14 @@ module wleq_core_regs
     end
   end
 
-  // Configuration spine register, feeding partitions and tap engines
+  // The tap engines keep their own copy of the step shifts
+  assign ctrl_mu_x = mu_x;
+  assign ctrl_mu_y = mu_y;
+
+  // Configuration spine register toward the partitions
   always_ff @(posedge core_clk) begin
     cfg_mode <= mode;
     cfg_update_en <= update_en;
-    cfg_mu_x <= mu_x;
-    cfg_mu_y <= mu_y;
     cfg_radius0 <= radius0;
     cfg_radius1 <= radius1;
     cfg_radius2 <= radius2;

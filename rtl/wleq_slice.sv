@@ -150,8 +150,8 @@ module wleq_slice
   logic [4*GRAD_BUS_BITS-1:0] y_grad_data;
   logic [1:0]                 cfg_mode;
   logic                       cfg_update_en;
-  logic [3:0]                 cfg_mu_x;
-  logic [3:0]                 cfg_mu_y;
+  logic [3:0]                 ctrl_mu_x;
+  logic [3:0]                 ctrl_mu_y;
   logic [RADIUS_BITS-1:0]     cfg_radius0;
   logic [RADIUS_BITS-1:0]     cfg_radius1;
   logic [RADIUS_BITS-1:0]     cfg_radius2;
@@ -418,7 +418,7 @@ module wleq_slice
     .core_clk(core_clk),
     .core_reset(core_reset),
     .scan_en(scan_en),
-    .mu(cfg_mu_x),
+    .mu(ctrl_mu_x),
     .pair_a_valid(x_pair_valid[0]),
     .pair_a_data(x_pair_data[0]),
     .pair_b_valid(x_pair_valid[1]),
@@ -437,7 +437,7 @@ module wleq_slice
     .core_clk(core_clk),
     .core_reset(core_reset),
     .scan_en(scan_en),
-    .mu(cfg_mu_y),
+    .mu(ctrl_mu_y),
     .pair_a_valid(y_pair_valid[0]),
     .pair_a_data(y_pair_data[0]),
     .pair_b_valid(y_pair_valid[1]),
@@ -514,8 +514,8 @@ module wleq_slice
     .tap_read_data_y(tap_read_data_y),
     .cfg_mode(cfg_mode),
     .cfg_update_en(cfg_update_en),
-    .cfg_mu_x(cfg_mu_x),
-    .cfg_mu_y(cfg_mu_y),
+    .ctrl_mu_x(ctrl_mu_x),
+    .ctrl_mu_y(ctrl_mu_y),
     .cfg_radius0(cfg_radius0),
     .cfg_radius1(cfg_radius1),
     .cfg_radius2(cfg_radius2)

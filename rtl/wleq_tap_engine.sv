@@ -52,6 +52,14 @@ module wleq_tap_engine
     tap_load <= core_reset | accumulator_loaded;
   end
 
+  // Each engine keeps its own copy of the step shift beside the shifters it
+  // drives, so the long wire from CTRL gets a cycle of its own.
+  logic [3:0] step_shift;
+
+  always_ff @(posedge core_clk) begin
+    step_shift <= mu;
+  end
+
   // Accumulator clock
   logic accumulator_clock;
 
@@ -81,7 +89,7 @@ module wleq_tap_engine
     assign scaled = {cluster_sum, 8'b0};
 
     always_ff @(posedge core_clk) begin
-      step <= scaled >>> mu;
+      step <= scaled >>> step_shift;
     end
 
     // Saturating accumulate, a register write wins
