@@ -1,9 +1,8 @@
-// Decides whether a returned update tag starts an update. The decision is
-// made on what the registers hold after the error register loads (DD edge 0)
-// and is registered with the history read address at DD edge 1. A tag is
-// taken when its age lies in the window the history can serve, the partition
-// has seen that many windows since reset, and no tag was taken in the three
-// cycles before. Update tags that fail are refused and counted upstream.
+// The return check decides whether a returned update tag starts an update.
+// It judges the tag on what the registers hold just after the error register
+// loads (DD edge 0). A tag is taken when its age is one the history can serve,
+// the partition has taken that many windows since reset, and no tag was taken
+// in the three cycles before. Update tags that fail are refused.
 module wleq_error_return_check
   import wleq_pkg::*;
 (
@@ -20,7 +19,8 @@ module wleq_error_return_check
 );
 
   // Windows since reset
-  // The rule saturates this count at 2048. We stop it at 2047 instead, which
+  // The count moves on the pin's win_valid, so it steps on the same edge as
+  // the window register. The rule saturates it at 2048. We stop at 2047, which
   // decides every tag the same way because an age above 2040 is refused anyway.
   logic [SEQ_BITS-1:0] window_count;
 

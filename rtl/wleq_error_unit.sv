@@ -1,9 +1,8 @@
 // The error unit starts each update and delivers its error e at loop edge 3.
-// In constant-modulus and radius-directed modes it squares the update symbol,
-// picks the ring and forms the distance d, and scales d by the symbol with
-// rounding and saturation. In decision-directed mode the returned error is
-// delayed to the same edge instead, and the return check decides which tags
-// start an update.
+// In constant-modulus and radius-directed modes it squares the symbol, picks
+// the ring, forms the distance d and scales d by the symbol. In
+// decision-directed mode the returned error is delayed to the same edge, and
+// the return check decides which tags start an update.
 module wleq_error_unit
   import wleq_pkg::*;
 (
@@ -17,6 +16,7 @@ module wleq_error_unit
   input  logic                   y_valid,
   input  logic [SEQ_BITS-1:0]    y_seq,
   input  logic [15:0]            y_data,
+  input  logic [15:0]            symbol_data,
   input  logic                   window_load,
   input  logic [SEQ_BITS-1:0]    last_window_seq,
   input  logic                   error_valid,
@@ -34,7 +34,7 @@ module wleq_error_unit
   localparam int ERROR_SHIFT = 12;
   localparam int SHIFTED_BITS = SCALED_BITS - ERROR_SHIFT;
   localparam int TEST_BITS = DISTANCE_BITS + 1;
-  localparam logic signed [SCALED_BITS-1:0] ERROR_HALF = SCALED_BITS'(1 << (ERROR_SHIFT - 1));
+  localparam logic [SCALED_BITS-1:0] ERROR_HALF = SCALED_BITS'(1 << (ERROR_SHIFT - 1));
 
   function automatic logic [7:0] saturate_error(logic [SHIFTED_BITS-1:0] value);
     if (value[SHIFTED_BITS-1:7] == {(SHIFTED_BITS - 7){value[7]}}) begin
@@ -46,7 +46,7 @@ module wleq_error_unit
   logic mode_dd;
   logic mode_rde;
 
-  assign mode_dd = mode[1];
+  assign mode_dd = (mode >= MODE_DD);
   assign mode_rde = (mode == MODE_RDE);
 
   // Update start (registered at loop edge 1 by the gradient unit)
@@ -70,7 +70,9 @@ module wleq_error_unit
   assign update_start = cma_start || dd_accept;
   assign update_address = mode_dd ? error_tag[SEQ_BITS-1:3] : y_seq[SEQ_BITS-1:3];
 
-  // Ring boundaries, recomputed every cycle from the static radii
+  // Ring boundaries
+  // The radii change only while the slice is idle, so this extra register
+  // stage costs no latency that anyone can see.
   logic [RADIUS_BITS:0] boundary01;
   logic [RADIUS_BITS:0] boundary12;
 
@@ -82,44 +84,62 @@ module wleq_error_unit
   // Squares (loop edge 1)
   logic [SQUARE_BITS-1:0] square_i;
   logic [SQUARE_BITS-1:0] square_q;
-  logic [15:0]            y_squared_stage;
 
   always_ff @(posedge clock) begin
     square_i <= SQUARE_BITS'($signed(y_data[15:8]) * $signed(y_data[15:8]));
     square_q <= SQUARE_BITS'($signed(y_data[7:0]) * $signed(y_data[7:0]));
-    y_squared_stage <= y_data;
   end
 
   // Ring choice and distance (loop edge 2)
   // Every candidate distance and both ring tests are three-input sums of the
-  // squares, so they run in parallel rather than after the modulus add.
+  // squares, so they run in parallel rather than after the modulus add. We
+  // pick with AND-OR gates rather than a mux, because Yosys would share the
+  // subtractors of a mux and put the ring test in front of one subtraction.
   logic signed [DISTANCE_BITS-1:0] distance0;
   logic signed [DISTANCE_BITS-1:0] distance1;
   logic signed [DISTANCE_BITS-1:0] distance2;
   logic [TEST_BITS-1:0]            inner_test;
   logic [TEST_BITS-1:0]            middle_test;
-  logic                            inside01;
-  logic                            inside12;
+  logic                            pick0;
+  logic                            pick1;
+  logic                            pick2;
   logic signed [DISTANCE_BITS-1:0] distance;
-  logic [15:0]                     y_distance_stage;
 
   assign distance0 = DISTANCE_BITS'(radius0) - DISTANCE_BITS'(square_i) - DISTANCE_BITS'(square_q);
   assign distance1 = DISTANCE_BITS'(radius1) - DISTANCE_BITS'(square_i) - DISTANCE_BITS'(square_q);
   assign distance2 = DISTANCE_BITS'(radius2) - DISTANCE_BITS'(square_i) - DISTANCE_BITS'(square_q);
   assign inner_test = TEST_BITS'({square_i, 1'b0}) + TEST_BITS'({square_q, 1'b0}) - TEST_BITS'(boundary01);
   assign middle_test = TEST_BITS'({square_i, 1'b0}) + TEST_BITS'({square_q, 1'b0}) - TEST_BITS'(boundary12);
-  assign inside01 = inner_test[TEST_BITS-1];
-  assign inside12 = middle_test[TEST_BITS-1];
+  assign pick0 = !mode_rde || inner_test[TEST_BITS-1];
+  assign pick1 = !pick0 && middle_test[TEST_BITS-1];
+  assign pick2 = !pick0 && !middle_test[TEST_BITS-1];
 
   always_ff @(posedge clock) begin
-    if (!mode_rde || inside01) begin
-      distance <= distance0;
-    end else if (inside12) begin
-      distance <= distance1;
-    end else begin
-      distance <= distance2;
+    distance <= ({DISTANCE_BITS{pick0}} & distance0) | ({DISTANCE_BITS{pick1}} & distance1) | ({DISTANCE_BITS{pick2}} & distance2);
+  end
+
+  // Symbol in radix-4 Booth digits (loop edge 2)
+  // The symbol register of the partition holds y from loop edge 1.
+  logic [1:0][3:0] digit_negative;
+  logic [1:0][3:0] digit_double;
+  logic [1:0][3:0] digit_single;
+
+  for (genvar r = 0; r < 2; r++) begin : symbol_digits
+    logic [8:0] padded;
+
+    assign padded = {symbol_data[8 * (1 - r) +: 8], 1'b0};
+
+    for (genvar k = 0; k < 4; k++) begin : digit
+      logic [2:0] triplet;
+
+      assign triplet = padded[2 * k +: 3];
+
+      always_ff @(posedge clock) begin
+        digit_negative[r][k] <= triplet[2];
+        digit_double[r][k] <= (triplet == 3'b011) || (triplet == 3'b100);
+        digit_single[r][k] <= triplet[1] ^ triplet[0];
+      end
     end
-    y_distance_stage <= y_squared_stage;
   end
 
   // Returned error, delayed to loop edge 2
@@ -132,18 +152,33 @@ module wleq_error_unit
   end
 
   // Error e (loop edge 3)
-  logic signed [SCALED_BITS-1:0] scaled_i;
-  logic signed [SCALED_BITS-1:0] scaled_q;
+  // Four Booth partial products of d, inverted for negative digits. The +1
+  // of every inversion and the rounding half go in one correction word.
+  logic [1:0][SCALED_BITS-1:0] scaled;
 
-  assign scaled_i = $signed(y_distance_stage[15:8]) * distance + ERROR_HALF;
-  assign scaled_q = $signed(y_distance_stage[7:0]) * distance + ERROR_HALF;
+  for (genvar r = 0; r < 2; r++) begin : scale
+    logic [3:0][SCALED_BITS-1:0] term;
+    logic [SCALED_BITS-1:0]      correction;
+
+    for (genvar k = 0; k < 4; k++) begin : partial
+      logic [DISTANCE_BITS:0] magnitude;
+      logic [DISTANCE_BITS:0] selected;
+
+      assign magnitude = ({(DISTANCE_BITS + 1){digit_single[r][k]}} & {distance[DISTANCE_BITS-1], distance}) | ({(DISTANCE_BITS + 1){digit_double[r][k]}} & {distance, 1'b0});
+      assign selected = magnitude ^ {(DISTANCE_BITS + 1){digit_negative[r][k]}};
+      assign term[k] = SCALED_BITS'($signed(selected)) << (2 * k);
+    end
+
+    assign correction = ERROR_HALF | SCALED_BITS'({digit_negative[r][3], 1'b0, digit_negative[r][2], 1'b0, digit_negative[r][1], 1'b0, digit_negative[r][0]});
+    assign scaled[r] = term[0] + term[1] + term[2] + term[3] + correction;
+  end
 
   always_ff @(posedge clock) begin
     if (mode_dd) begin
       update_error <= returned_error_2;
     end else begin
-      update_error[15:8] <= saturate_error(SHIFTED_BITS'(scaled_i >>> ERROR_SHIFT));
-      update_error[7:0] <= saturate_error(SHIFTED_BITS'(scaled_q >>> ERROR_SHIFT));
+      update_error[15:8] <= saturate_error(SHIFTED_BITS'($signed(scaled[0]) >>> ERROR_SHIFT));
+      update_error[7:0] <= saturate_error(SHIFTED_BITS'($signed(scaled[1]) >>> ERROR_SHIFT));
     end
   end
 

@@ -1,9 +1,7 @@
-// The filter row turns one partition window into one symbol (I and Q) in three
-// stages. We register the 8 x TAPS products of each output, reduce each sum to a
-// sum word and a carry word with a tree of full adders, and then finish it with
-// one carry-propagate add, the rounding shift and the saturation to 8 bits.
-// The sign extension of every product and the rounding half are folded into
-// one constant term of the tree, so the product terms enter it 14 bits wide.
+// The filter row turns a partition window into one symbol (I and Q) in three
+// stages. We register the products of Booth-coded samples and taps, reduce
+// each output's sum to a sum word and a carry word in a Wallace tree, and
+// finish with one add, the rounding shift and the saturation to 8 bits.
 module wleq_filter_row
   import wleq_pkg::*;
 (
@@ -32,7 +30,7 @@ module wleq_filter_row
   localparam int ROUND_HALF = 1 << (ROUND_SHIFT - 1);
   localparam logic [SUM_BITS-1:0] TREE_CONSTANT = SUM_BITS'(ROUND_HALF - TERMS * PRODUCT_BIAS);
 
-  // Wallace tree levels: every full adder takes three words and gives two
+  // Wallace tree depth
   function automatic int terms_at(int level);
     int count;
     count = TERMS + 1;
@@ -93,13 +91,49 @@ module wleq_filter_row
   end
 
   // Products (window edge +1)
+  // Both outputs share the Booth digits of a sample. A negative digit selects
+  // the inverted tap, and its +1 goes into the correction word.
+  localparam int DIGITS = SAMPLE_BITS / 2;
+
   logic [1:0][TERMS-1:0][PRODUCT_BITS-1:0] product_next;
   logic [1:0][TERMS-1:0][PRODUCT_BITS-1:0] product;
 
-  for (genvar r = 0; r < 2; r++) begin : output_row
-    for (genvar c = 0; c < 4; c++) begin : input_component
-      for (genvar t = 0; t < TAPS; t++) begin : tap
-        assign product_next[r][c * TAPS + t] = $signed(window_data[sample_lsb(c, t) +: SAMPLE_BITS]) * $signed(taps[tap_lsb(r, c, t) +: TAP_BITS]);
+  for (genvar c = 0; c < 4; c++) begin : input_component
+    for (genvar t = 0; t < TAPS; t++) begin : tap
+      logic [SAMPLE_BITS:0] padded;
+      logic [DIGITS-1:0]    digit_negative;
+      logic [DIGITS-1:0]    digit_double;
+      logic [DIGITS-1:0]    digit_single;
+
+      assign padded = {window_data[sample_lsb(c, t) +: SAMPLE_BITS], 1'b0};
+
+      for (genvar k = 0; k < DIGITS; k++) begin : digit
+        logic [2:0] triplet;
+
+        assign triplet = padded[2 * k +: 3];
+        assign digit_negative[k] = triplet[2];
+        assign digit_double[k] = (triplet == 3'b011) || (triplet == 3'b100);
+        assign digit_single[k] = triplet[1] ^ triplet[0];
+      end
+
+      for (genvar r = 0; r < 2; r++) begin : output_row
+        logic [TAP_BITS-1:0]                 coefficient;
+        logic [DIGITS-1:0][PRODUCT_BITS-1:0] term;
+        logic [PRODUCT_BITS-1:0]             correction;
+
+        assign coefficient = taps[tap_lsb(r, c, t) +: TAP_BITS];
+
+        for (genvar k = 0; k < DIGITS; k++) begin : partial
+          logic [TAP_BITS:0] magnitude;
+          logic [TAP_BITS:0] selected;
+
+          assign magnitude = ({(TAP_BITS + 1){digit_single[k]}} & {coefficient[TAP_BITS-1], coefficient}) | ({(TAP_BITS + 1){digit_double[k]}} & {coefficient, 1'b0});
+          assign selected = magnitude ^ {(TAP_BITS + 1){digit_negative[k]}};
+          assign term[k] = PRODUCT_BITS'($signed(selected)) << (2 * k);
+        end
+
+        assign correction = PRODUCT_BITS'({digit_negative[2], 1'b0, digit_negative[1], 1'b0, digit_negative[0]});
+        assign product_next[r][c * TAPS + t] = term[0] + term[1] + term[2] + correction;
       end
     end
   end
@@ -152,7 +186,7 @@ module wleq_filter_row
     end
   end
 
-  // Final add, round and saturate: symbol y (window edge +3)
+  // Symbol y (window edge +3)
   logic [1:0][SUM_BITS-1:0] rounded_sum;
 
   assign rounded_sum[0] = sum_word[0] + carry_word[0];

@@ -19,10 +19,10 @@ module wleq_gradient_unit
   output logic [GRAD_BUS_BITS-1:0] grad_data
 );
 
-  localparam int PRODUCT_BITS = SAMPLE_BITS + 8;
+  localparam int ERROR_BITS = 8;
+  localparam int PRODUCT_BITS = SAMPLE_BITS + ERROR_BITS;
   localparam int ROUND_SHIFT = 3;
-  localparam int SHIFTED_BITS = PRODUCT_BITS - ROUND_SHIFT;
-  localparam logic signed [PRODUCT_BITS-1:0] ROUND_HALF = PRODUCT_BITS'(1 << (ROUND_SHIFT - 1));
+  localparam logic [PRODUCT_BITS-1:0] ROUND_HALF = PRODUCT_BITS'(1 << (ROUND_SHIFT - 1));
 
   function automatic int sample_lsb(int c, int t);
     return 24 * t + 12 * (c / 2) + 6 * (1 - c % 2);
@@ -30,13 +30,6 @@ module wleq_gradient_unit
 
   function automatic int grad_lsb(int r, int c, int t);
     return GRAD_BITS * ((4 * r + c) * TAPS + t);
-  endfunction
-
-  function automatic logic [GRAD_BITS-1:0] saturate_gradient(logic [SHIFTED_BITS-1:0] value);
-    if (value[SHIFTED_BITS-1:GRAD_BITS-1] == {(SHIFTED_BITS - GRAD_BITS + 1){value[GRAD_BITS-1]}}) begin
-      return value[GRAD_BITS-1:0];
-    end
-    return {value[SHIFTED_BITS-1], {(GRAD_BITS - 1){~value[SHIFTED_BITS-1]}}};
   endfunction
 
   // Update valid by loop edge
@@ -62,9 +55,15 @@ module wleq_gradient_unit
     read_address <= update_address;
   end
 
-  // History read data (loop edge 3)
-  logic                   history_clock;
-  logic [WINDOW_BITS-1:0] history_data;
+  // History read data in radix-4 Booth digits (loop edge 3)
+  // The RAM output arrives early in its cycle, so we recode the samples
+  // before the register and keep the recoding out of the gradient stage.
+  localparam int SAMPLES = 4 * TAPS;
+
+  logic                    history_clock;
+  logic [SAMPLES-1:0][2:0] digit_negative;
+  logic [SAMPLES-1:0][2:0] digit_double;
+  logic [SAMPLES-1:0][2:0] digit_single;
 
   wleq_clock_gate u_history_gate (
     .clock(clock),
@@ -74,11 +73,29 @@ module wleq_gradient_unit
     .gated_clock(history_clock)
   );
 
-  always_ff @(posedge history_clock) begin
-    history_data <= history_word;
+  for (genvar c = 0; c < 4; c++) begin : history_component
+    for (genvar t = 0; t < TAPS; t++) begin : history_tap
+      logic [SAMPLE_BITS:0] padded;
+
+      assign padded = {history_word[sample_lsb(c, t) +: SAMPLE_BITS], 1'b0};
+
+      for (genvar k = 0; k < 3; k++) begin : digit
+        logic [2:0] triplet;
+
+        assign triplet = padded[2 * k +: 3];
+
+        always_ff @(posedge history_clock) begin
+          digit_negative[c * TAPS + t][k] <= triplet[2];
+          digit_double[c * TAPS + t][k] <= (triplet == 3'b011) || (triplet == 3'b100);
+          digit_single[c * TAPS + t][k] <= triplet[1] ^ triplet[0];
+        end
+      end
+    end
   end
 
   // Gradient products (loop edge 4)
+  // The only product that overflows 10 bits after rounding is -128 x -32,
+  // so we decode that case from the operands beside the adder.
   logic                     grad_clock;
   logic [GRAD_BUS_BITS-1:0] gradient;
 
@@ -91,12 +108,34 @@ module wleq_gradient_unit
   );
 
   for (genvar r = 0; r < 2; r++) begin : output_row
+    logic [ERROR_BITS-1:0] error;
+    logic       error_min;
+
+    assign error = update_error[ERROR_BITS * (1 - r) +: ERROR_BITS];
+    assign error_min = (error == 8'h80);
+
     for (genvar c = 0; c < 4; c++) begin : input_component
       for (genvar t = 0; t < TAPS; t++) begin : tap
-        logic signed [PRODUCT_BITS-1:0] rounded;
+        localparam int SAMPLE = c * TAPS + t;
 
-        assign rounded = $signed(update_error[8 * (1 - r) +: 8]) * $signed(history_data[sample_lsb(c, t) +: SAMPLE_BITS]) + ROUND_HALF;
-        assign gradient[grad_lsb(r, c, t) +: GRAD_BITS] = saturate_gradient(SHIFTED_BITS'(rounded >>> ROUND_SHIFT));
+        logic [2:0][PRODUCT_BITS-1:0] term;
+        logic [PRODUCT_BITS-1:0]      correction;
+        logic [PRODUCT_BITS-1:0]      rounded;
+        logic                         sample_min;
+
+        for (genvar k = 0; k < 3; k++) begin : partial
+          logic [ERROR_BITS:0] magnitude;
+          logic [ERROR_BITS:0] selected;
+
+          assign magnitude = ({(ERROR_BITS + 1){digit_single[SAMPLE][k]}} & {error[ERROR_BITS-1], error}) | ({(ERROR_BITS + 1){digit_double[SAMPLE][k]}} & {error, 1'b0});
+          assign selected = magnitude ^ {(ERROR_BITS + 1){digit_negative[SAMPLE][k]}};
+          assign term[k] = PRODUCT_BITS'($signed(selected)) << (2 * k);
+        end
+
+        assign correction = PRODUCT_BITS'({digit_negative[SAMPLE][2], 1'b0, digit_negative[SAMPLE][1], 1'b0, digit_negative[SAMPLE][0]});
+        assign rounded = term[0] + term[1] + term[2] + correction + ROUND_HALF;
+        assign sample_min = digit_negative[SAMPLE][2] && digit_double[SAMPLE][2] && !(|digit_single[SAMPLE][1:0]) && !(|digit_double[SAMPLE][1:0]);
+        assign gradient[grad_lsb(r, c, t) +: GRAD_BITS] = (error_min && sample_min) ? {1'b0, {(GRAD_BITS - 1){1'b1}}} : GRAD_BITS'(rounded >> ROUND_SHIFT);
       end
     end
   end

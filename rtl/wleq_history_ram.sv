@@ -1,8 +1,7 @@
-// History RAM: one write a cycle after the window register loads, reads first
-// The write of every update window waits in a holding register until the RAM
-// is free. A read on the same edge wins and the write goes one cycle later,
-// which is the longest it can wait because accepted reads are at least four
-// cycles apart. The RAM is enabled only in cycles that read or write.
+// The history RAM keeps the window of every update window at seq[10:3] for
+// the gradient unit to read back. A write waits in a holding register for a
+// free cycle, because a read on the same edge wins. Accepted reads are at
+// least four cycles apart, so a write never waits more than one cycle.
 module wleq_history_ram
   import wleq_pkg::*;
 (

@@ -1,7 +1,7 @@
-// One symbol position and output polarization of the slice: the filter row,
-// the error and gradient units and the history RAM. Every input and output is
-// registered next to its pin, and the registered copy of core_rst_n is the
-// synchronous reset of every register that needs one.
+// The partition serves one symbol position and one output polarization with
+// its filter row, error unit, gradient unit and history RAM. Every input and
+// output is registered next to its pin, and the registered copy of core_rst_n
+// is the synchronous reset of every register that needs one.
 module wleq_partition
   import wleq_pkg::*;
 (
@@ -26,6 +26,8 @@ module wleq_partition
   output logic [GRAD_BUS_BITS-1:0] grad_data,
   output logic                     err_dropped,
   input  logic                     scan_en,
+  // The partition has no reset synchronizer to bypass, so test_mode is
+  // unused, and scan_in is connected when the chains are stitched.
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic                     test_mode,
   input  logic [3:0]               scan_in,
@@ -179,6 +181,7 @@ module wleq_partition
     .y_valid(y_valid),
     .y_seq(y_seq),
     .y_data(y_data),
+    .symbol_data(sym_data_q),
     .window_load(win_valid),
     .last_window_seq(win_seq_q),
     .error_valid(err_valid_q),
