@@ -115,7 +115,7 @@ Partition ports
 ---------------
 
 Every partition input and output is registered next to its pin. Widths are given
-at ``TAPS`` = 4.
+at ``TAPS`` = 5.
 
 .. list-table::
    :header-rows: 1
@@ -138,11 +138,11 @@ at ``TAPS`` = 4.
      - window qualifier and sequence number
    * - ``win_data``
      - in
-     - 24 x TAPS = 96
+     - 24 x TAPS = 120
      - this position's partition window
    * - ``tap_load``, ``tap_data``
      - in
-     - 1, 64 x TAPS = 256
+     - 1, 64 x TAPS = 320
      - taps of this polarization, loaded when ``tap_load`` is high
    * - ``err_valid``, ``err_tag``, ``err_data``
      - in
@@ -166,7 +166,7 @@ at ``TAPS`` = 4.
      - filtered symbol
    * - ``grad_valid``, ``grad_data``
      - out
-     - 1, 80 x TAPS = 320
+     - 1, 80 x TAPS = 400
      - gradients of one update
    * - ``err_dropped``
      - out

@@ -52,11 +52,25 @@ sample
 so that at ``TAPS`` = 5 symbol ``k`` uses samples 2k+1 to 2k+5, at 4 samples
 2k+1 to 2k+4, and the centre tap ``tc = TAPS / 2`` always lands on sample 2k+3.
 
-``TAPS`` is 4. The first synthesis of the partition gave 28,437 cells at
-``TAPS`` = 5 and 23,430 at 4, and 4 comes nearest the planned 25,000 cells. The
-history word holds up to 5 taps, so 4 fits with room, and the throughput does
-not depend on the tap count. Widths below are given at ``TAPS`` = 4 where a
-number is needed.
+``TAPS`` is 5, as planned. The tap count was set from the partition's cell
+count at synthesis, to come nearest the planned 25,000 cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Synthesis of ``wleq_partition``
+     - ``TAPS`` = 4
+     - ``TAPS`` = 5
+   * - first RTL
+     - 23,430
+     - 28,437
+   * - RTL after its timing refinements (Booth-coded products, parallel ring choice)
+     - 19,110
+     - 22,661
+
+The first count pointed to 4. The refined RTL is smaller, and at 5 it comes
+nearest 25,000 once placement adds its buffers, so 5 was kept. Widths below are
+given at ``TAPS`` = 5 where a number is needed.
 
 Every filter row has four real inputs ``c``: 0 = X I, 1 = X Q, 2 = Y I,
 3 = Y Q, and two real outputs ``r``: 0 = I, 1 = Q. The partition window
@@ -64,8 +78,8 @@ Every filter row has four real inputs ``c``: 0 = X I, 1 = X Q, 2 = Y I,
 bits ``[24t + 11 : 24t]`` and the Y sample at ``[24t + 23 : 24t + 12]``.
 Both partitions of a symbol position take the same partition window.
 
-A tap index is ``i = (4r + c) * TAPS + t``, 0 to ``8*TAPS`` - 1 (31 at
-``TAPS`` = 4). Taps in use are 8-bit, with 64 standing for 1.0, and tap ``i`` is
+A tap index is ``i = (4r + c) * TAPS + t``, 0 to ``8*TAPS`` - 1 (39 at
+``TAPS`` = 5). Taps in use are 8-bit, with 64 standing for 1.0, and tap ``i`` is
 at bits ``[8i + 7 : 8i]`` of ``tap_data``. Gradients are 10-bit, gradient
 ``i`` at ``[10i + 9 : 10i]`` of ``grad_data``. Each polarization keeps its
 taps in 20-bit accumulators ``A``.
@@ -91,7 +105,7 @@ that is narrowed saturates to its range. ``sat_N`` clamps to
      - Width before narrowing
    * - filter sum
      - ``S_r = sum over c, t of h_r,c[t] * x_c[t]``
-     - 18 bits (16 products at ``TAPS`` = 4)
+     - 18 bits (20 products at ``TAPS`` = 5)
    * - symbol
      - ``y_r = sat8((S_r + 8) >>> 4)``
      - 8 bits
@@ -468,10 +482,9 @@ and the first global route, and frozen at RTL freeze.
 The partition holds about 25,000 cells and the 1,404 um2 RAM. At about 0.13 um2
 a cell that is 3,300 um2 of cells, so the 8,550 um2 outline starts at 55%,
 near the 54% target at freeze. The spine carries about 1,250 signals beside a
-tap engine at ``TAPS`` = 5 (a pair sum of 440, taps of 320, window slices of
-about 230, symbols, errors and configuration), and about 1,000 at ``TAPS`` = 4. A
-60 um spine has 1,250 M4 and 940 M6 tracks, so after the router's 0.25 reduction
-this is under 60% of them. The top's only layer
+tap engine (a pair sum of 440, taps of 320, window slices of about 230,
+symbols, errors and configuration). A 60 um spine has 1,250 M4 and 940 M6 tracks,
+so after the router's 0.25 reduction this is about 60% of them. The top's only layer
 over the partitions is M7, so every west to east route runs in the spine.
 
 ``core_clk`` enters at the middle of the south edge, rises in the centre channel

@@ -2,7 +2,7 @@
 package wleq_pkg;
 
   // Taps per filter row, 3 to 5; the history word fits 5
-  localparam int TAPS = 4;
+  localparam int TAPS = 5;
 
   localparam int SAMPLE_BITS = 6;
   localparam int TAP_BITS = 8;
