@@ -33,6 +33,8 @@ X_DIRECT_Q = model.tap_index(1, 1, model.CENTRE_TAP)
 Y_DIRECT_I = model.tap_index(0, 2, model.CENTRE_TAP)
 Y_DIRECT_Q = model.tap_index(1, 3, model.CENTRE_TAP)
 LAST_TAP = model.TAPS_PER_ROW - 1
+# A cross tap left at zero before the first full-scale DD step, so that step does not saturate
+SPARE_TAP = model.tap_index(1, 2, min(3, model.TAPS - 1))
 
 
 def ctrl_word(mode, enable, step_x, step_y):
@@ -480,6 +482,9 @@ class CarrierRecovery:
         self.injected = deque(sorted(self.injected, key=lambda entry: entry[0]))
 
 
+FULL_NEGATIVE_ERRORS = int("80" * 16, 16)
+
+
 def dd_log(case, since=0):
     return [e for e in case.slice.core.log if e[0] == "dd" and e[1] >= since]
 
@@ -715,7 +720,22 @@ def run_dd():
         for offset, tag in ((0, 8), (4, 992), (8, 1600), (12, 16), (30, 8), (36, 992),
                             (120, 8), (126, 992)):
             recovery.inject(row + offset, tag)
-        for _ in range(260):
+
+        # Tags at the windows-since-reset bound: tag 0 has an age equal to the
+        # count, and 2048 - 8j an age 8j above it, so every count bit matters
+        for offset in (44, 62, 80, 98, 140, 170, 200, 230):
+            recovery.inject(row + offset, 0)
+            recovery.inject(row + offset + 5, 2040)
+            recovery.inject(row + offset + 10, 1984)
+
+        # Tags eight windows past the count, at every count modulo 8
+        for offset in range(262, 310, 5):
+            recovery.inject(row + offset, 2040)
+
+        # Full-scale negative errors on every lane against random samples
+        for offset in (20, 50, 110, 186, 216, 246):
+            recovery.inject(row + offset, 8 * ((offset // 8) + 1), FULL_NEGATIVE_ERRORS)
+        for _ in range(320):
             yield line(signal)
         yield from case.core_idle(4)
         state["after_reset_done"] = case.core_row
@@ -820,7 +840,8 @@ def run_sat():
         yield from configure(case, [(ADDR_CTRL, ctrl_word(model.MODE_DD, 1, 0, 0))])
         limits = [(X, 2, 0x7F800), (X, X_DIRECT_Q, 0x80000), (Y, Y_DIRECT_I, 0x7F7FF), (Y, LAST_TAP - 2, 0x807FF),
                   (X, 0, 0x7FFFF), (Y, LAST_TAP, 0x80000), (X, 7, 0xFF800), (X, 8, 0xFF7FF),
-                  (Y, 13, 0x00800), (Y, 14, 0x007FF)]
+                  (Y, 13, 0x00800), (Y, 14, 0x007FF),
+                  (X, SPARE_TAP, 0), (Y, SPARE_TAP, 0)]
         for cluster, i, value in limits:
             yield from case.write(tap_address(cluster, i), value | 0xABC00000)
         for cluster, i, value in limits:
@@ -828,6 +849,10 @@ def run_sat():
             case.expect(transfer.value == model.signed(value, 20) & 0xFFFFFFFF, "tap read back")
         state["limits"] = True
         while "dd_done" not in state:
+            # Back-to-back reads of the spare tap while its one unsaturated step is held
+            while "spare_held" in state:
+                yield from case.read(tap_address(X, SPARE_TAP))
+                yield from case.read(tap_address(Y, SPARE_TAP))
             yield from case.fabric_wait(30)
             for cluster, i in ((X, 2), (X, 7), (Y, LAST_TAP - 2), (Y, 14)):
                 yield from case.read(tap_address(cluster, i))
@@ -866,9 +891,10 @@ def run_sat():
                 yield window_row(window)
 
         # DD steps at mu = 0 drive every accumulator into both limits
-        plan = [(uniform_window(-32, -32), -128, -128, 4), (uniform_window(-32, -32), 127, 127, 5),
+        plan = [(uniform_window(-26, -26), -128, -128, 1), (uniform_window(-32, -32), -128, -128, 4), (uniform_window(-32, -32), 127, 127, 5),
                 (uniform_window(31, 31), -128, -128, 4), (alternating_window(31, -32), 127, -128, 4),
                 (uniform_window(-32, 31, 31, -32), -128, 127, 3)]
+        state["spare_held"] = True
         for window, e_i, e_q, updates in plan:
             first_seq = case.slice.core.sequence
             rows = 8 * updates + 16
@@ -880,6 +906,10 @@ def run_sat():
                     if (seq - tag) % 2048 == 14:
                         error = dict(err_valid=1, err_tag=tag, err_data=error_word(e_i, e_q))
                 yield window_row(window, **error)
+            if "spare_held" in state:
+                for _ in range(60):
+                    yield window_row(random_window(case.rng))
+                state.pop("spare_held")
             for _ in range(4):
                 yield window_row(random_window(case.rng))
         yield from case.core_idle(16)
