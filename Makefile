@@ -1,0 +1,166 @@
+# Whirligig-WLEQ implementation flow
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+BUILD := build
+PYTHON_EXE ?= python3
+YOSYS ?= yosys
+OPENROAD ?= openroad
+NUM_CORES ?= 8
+# Extra Tcl settings for every stage, as name value pairs, for example FLOW_OVERRIDES='floorplan(width) 80'
+FLOW_OVERRIDES ?=
+# Settings for scripts/check_floorplan.tcl alone, which rebuild nothing
+CHECK_OVERRIDES ?=
+
+export NUM_CORES FLOW_OVERRIDES PYTHON_EXE
+
+partition := wleq_partition
+slice := wleq_slice
+partition_json := designs/wleq_partition.json
+slice_json := design.json
+
+rtl_files = $(shell $(PYTHON_EXE) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1) 2>/dev/null)
+
+# Content stamps
+# A stage runs again when the hash of its inputs changes, not their dates: the stamp file is rewritten only then.
+# Each output depends on its stamp alone, and each stamp on the stages before it, which only orders the work.
+define stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1) || echo missing; echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+FORCE:
+
+.PHONY: all platform partition slice ci-flow test-vt test-checks FORCE
+all: place-partition views-partition place-slice
+
+# Platform without SLVT
+platform: $(BUILD)/platform/platform.tcl
+
+$(BUILD)/platform/stamp: FORCE
+	$(call stamp,scripts/setup_platform.tcl,$(FLOW_HOME))
+
+$(BUILD)/platform/platform.tcl: $(BUILD)/platform/stamp
+	tclsh scripts/setup_platform.tcl $(BUILD)/platform
+
+common_tcl := flow/common/config.tcl flow/common/open.tcl
+
+# Stage rules for one level: $(1) is partition or slice
+define level_rules
+$(1)_dir := $(BUILD)/$$($(1))
+$(1)_rtl := $$(call rtl_files,$$($(1)_json))
+$(1)_settings := flow/common/config.tcl flow/$$($(1))/config.tcl
+$(1)_sdc := constraints/$$($(1)).func.sdc constraints/$$($(1)).shift.sdc
+
+.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) place-$(1) check-$(1)
+synth-$(1): $$($(1)_dir)/synth.v
+floorplan-$(1): $$($(1)_dir)/floorplan.odb
+pdn-$(1): $$($(1)_dir)/pdn.odb
+place-$(1): $$($(1)_dir)/place.odb
+
+$$($(1)_dir)/synth.stamp: FORCE $(BUILD)/platform/platform.tcl
+	$$(call stamp,$$($(1)_json) $$($(1)_rtl) flow/common/synth.tcl flow/common/abc.script $$($(1)_settings) $(BUILD)/platform/platform.tcl,$$(FLOW_OVERRIDES))
+
+$$($(1)_dir)/synth.v: $$($(1)_dir)/synth.stamp
+	@mkdir -p $$($(1)_dir)/logs $$($(1)_dir)/reports
+	LEVEL=$$($(1)) OUT=$$($(1)_dir) RTL_FILES="$$($(1)_rtl)" $(YOSYS) -c flow/common/synth.tcl > $$($(1)_dir)/logs/synth.log 2>&1 \
+	  || { tail -30 $$($(1)_dir)/logs/synth.log; exit 1; }
+	@grep -A3 "Chip area" $$($(1)_dir)/reports/synth_stat.txt | head -4 || true
+
+$$($(1)_dir)/floorplan.stamp: FORCE $$($(1)_dir)/synth.v $$($(1)_views)
+	$$(call stamp,$$($(1)_dir)/synth.v $$($(1)_dir)/synchronizers.txt $$($(1)_sdc) $(common_tcl) flow/common/floorplan.tcl flow/common/scan_swap.tcl flow/common/checks.tcl flow/$$($(1))/floorplan.tcl $$($(1)_settings) $$($(1)_views),$$(FLOW_OVERRIDES))
+
+$$($(1)_dir)/floorplan.odb: $$($(1)_dir)/floorplan.stamp
+	LEVEL=$$($(1)) OUT=$$($(1)_dir) $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/common/floorplan.tcl > $$($(1)_dir)/logs/floorplan.log 2>&1 \
+	  || { tail -30 $$($(1)_dir)/logs/floorplan.log; exit 1; }
+
+$$($(1)_dir)/pdn.stamp: FORCE $$($(1)_dir)/floorplan.odb
+	$$(call stamp,$$($(1)_dir)/floorplan.odb $(common_tcl) flow/common/pdn.tcl flow/common/checks.tcl flow/$$($(1))/pdn.tcl $$($(1)_settings),$$(FLOW_OVERRIDES))
+
+$$($(1)_dir)/pdn.odb: $$($(1)_dir)/pdn.stamp
+	LEVEL=$$($(1)) OUT=$$($(1)_dir) $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/common/pdn.tcl > $$($(1)_dir)/logs/pdn.log 2>&1 \
+	  || { tail -30 $$($(1)_dir)/logs/pdn.log; exit 1; }
+
+$$($(1)_dir)/place.stamp: FORCE $$($(1)_dir)/pdn.odb
+	$$(call stamp,$$($(1)_dir)/pdn.odb $$($(1)_sdc) $(common_tcl) flow/common/place.tcl flow/common/scan_stitch.tcl flow/common/checks.tcl flow/$$($(1))/floorplan.tcl $$($(1)_settings),$$(FLOW_OVERRIDES))
+
+$$($(1)_dir)/place.odb: $$($(1)_dir)/place.stamp
+	LEVEL=$$($(1)) OUT=$$($(1)_dir) $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/common/place.tcl > $$($(1)_dir)/logs/place.log 2>&1 \
+	  || { tail -30 $$($(1)_dir)/logs/place.log; exit 1; }
+	@grep -E "^(wns|tns|hold|utilization)" $$($(1)_dir)/reports/place_summary.txt || true
+
+check-$(1): $$($(1)_dir)/place.odb
+	LEVEL=$$($(1)) OUT=$$($(1)_dir) CHECK_OVERRIDES='$$(CHECK_OVERRIDES)' $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl 2>&1 \
+	  | grep -v STA-1212 | tee $$($(1)_dir)/logs/check_floorplan.log
+
+clean-$(1):
+	rm -rf $$($(1)_dir)
+endef
+
+# The top reads the partition as a hard macro
+slice_views = $(BUILD)/$(partition)/views/$(partition).lef $(foreach corner,SS TT FF,$(BUILD)/$(partition)/views/$(partition)_$(corner).lib)
+
+$(eval $(call level_rules,partition))
+$(eval $(call level_rules,slice))
+
+# Partition views for the top: abstract LEF and one Liberty model per corner, each corner in its own session
+.PHONY: views-partition
+views-partition: $(slice_views)
+
+$(partition_dir)/views.stamp: FORCE $(partition_dir)/place.odb
+	$(call stamp,$(partition_dir)/place.odb constraints/$(partition).func.sdc $(common_tcl) flow/common/views.tcl $(partition_settings),$(FLOW_OVERRIDES))
+
+$(BUILD)/$(partition)/views/$(partition).lef: $(partition_dir)/views.stamp
+	@mkdir -p $(partition_dir)/views
+	LEVEL=$(partition) OUT=$(partition_dir) CORNER=SS VIEW=lef $(OPENROAD) -exit -no_init flow/common/views.tcl > $(partition_dir)/logs/views_lef.log 2>&1 \
+	  || { tail -30 $(partition_dir)/logs/views_lef.log; exit 1; }
+
+$(BUILD)/$(partition)/views/$(partition)_%.lib: $(partition_dir)/views.stamp
+	@mkdir -p $(partition_dir)/views
+	LEVEL=$(partition) OUT=$(partition_dir) CORNER=$* VIEW=lib $(OPENROAD) -exit -no_init flow/common/views.tcl > $(partition_dir)/logs/views_$*.log 2>&1 \
+	  || { tail -30 $(partition_dir)/logs/views_$*.log; exit 1; }
+
+partition: place-partition views-partition
+slice: place-slice
+
+# Vt count: a clean netlist passes, an SLVT cell in a netlist or a GDS fails
+test-vt:
+	$(PYTHON_EXE) scripts/count_vt.py tests/cases/vt_clean_netlist.v
+	! $(PYTHON_EXE) scripts/count_vt.py tests/cases/vt_slvt_netlist.v
+	@mkdir -p $(BUILD)/$(partition)/tests
+	$(PYTHON_EXE) tests/cases/vt_slvt_gds.py $(BUILD)/$(partition)/tests/vt_slvt.gds
+	! $(PYTHON_EXE) scripts/count_vt.py $(BUILD)/$(partition)/tests/vt_slvt.gds
+	@echo "test-vt: 4 passed, 0 failed"
+
+# Each stage check fails once on a bad input: an SDC without port delays, an SDC naming a missing port,
+# an outline too short for the SRAM, an SRAM moved out of the core, supply pins that match no
+# pattern, and a wrong pin edge
+test_dir := $(BUILD)/$(partition)/tests
+expect_failure = { if $(1) > $(test_dir)/$(2).log 2>&1; then echo "$(2): passed, but must fail"; exit 1; fi; \
+	grep -q "$(3)" $(test_dir)/$(2).log || { echo "$(2): failed for another reason"; tail -5 $(test_dir)/$(2).log; exit 1; }; \
+	echo "$(2): fails as it must"; }
+
+test-checks: $(partition_dir)/place.odb
+	@rm -rf $(test_dir)/macro $(test_dir)/supply && mkdir -p $(test_dir)/macro $(test_dir)/supply
+	@cp $(partition_dir)/synth.v $(partition_dir)/synchronizers.txt $(test_dir)/macro/
+	@cp $(partition_dir)/floorplan.odb $(test_dir)/supply/
+	@$(call expect_failure,LEVEL=$(partition) OUT=$(partition_dir) SDC=tests/cases/vt_unconstrained.sdc $(OPENROAD) -exit -no_init flow/common/check_sdc.tcl,unconstrained,check_setup found)
+	@$(call expect_failure,LEVEL=$(partition) OUT=$(partition_dir) SDC=tests/cases/vt_unmatched.sdc $(OPENROAD) -exit -no_init flow/common/check_sdc.tcl,unmatched,win_sample' not found)
+	@$(call expect_failure,LEVEL=$(partition) OUT=$(test_dir)/macro FLOW_OVERRIDES='floorplan(height) 80' $(OPENROAD) -exit -no_init flow/common/floorplan.tcl,macro_outline,outside of the core)
+	@$(call expect_failure,LEVEL=$(partition) OUT=$(partition_dir) $(OPENROAD) -exit -no_init tests/cases/vt_macro_outside.tcl,macro_moved,illegal macros)
+	@$(call expect_failure,LEVEL=$(partition) OUT=$(test_dir)/supply FLOW_OVERRIDES='pdn(ground_pins) {^VSSX$$}' $(OPENROAD) -exit -no_init flow/common/pdn.tcl,supply,supply pins unconnected)
+	@$(call expect_failure,$(MAKE) -s check-partition CHECK_OVERRIDES='check(pin_edges) {* north}',floorplan,is on the south edge, not north)
+	@echo "test-checks: 6 passed, 0 failed"
+
+# CI: the partition through placement with its checks, and the early sign-off run at both levels
+ci-flow: place-partition views-partition check-partition test-vt test-checks $(slice_dir)/synth.v
+	signoff run signoff/$(partition).toml --early $(partition_dir)/place.odb
+	signoff run signoff/$(slice).toml --early $(slice_dir)/synth.v
+
+# The README's test command: model, cases, reset run, sign-off of sources at both levels, and the CI flow
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

@@ -1,0 +1,81 @@
+# wleq_slice, functional mode (ps, fF)
+source /opt/signoff/sdc.tcl
+
+# Clocks
+create_clock -name core_clk -period 1203 [get_ports core_clk]
+create_clock -name fabric_clk -period 2500 [get_ports fabric_clk]
+set_clock_uncertainty -setup 36 [get_clocks {core_clk fabric_clk}]
+set_clock_uncertainty -hold 8 [get_clocks {core_clk fabric_clk}]
+
+# Scan and test inputs are held low in functional mode, so the scan muxes and reset bypasses are not timed here.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Port drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Sample window, west edge
+set core [at_mean_arrival core_clk]
+set_input_delay {*}$core -max 480 [get_ports win_*]
+set_input_delay {*}$core -min 0 [get_ports win_*]
+
+# Error return, east edge
+set_input_delay {*}$core -max 600 [get_ports err_*]
+set_input_delay {*}$core -min 0 [get_ports err_*]
+
+# Symbols, east edge
+set_output_delay {*}$core -max 480 [get_ports sym_*]
+set_output_delay {*}$core -min 0 [get_ports sym_*]
+
+# AHB-Lite, south edge
+set fabric [at_mean_arrival fabric_clk]
+set ahb_inputs [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
+set ahb_outputs [get_ports {hrdata[*] hreadyout hresp}]
+set_input_delay {*}$fabric -max 1250 $ahb_inputs
+set_input_delay {*}$fabric -min 0 $ahb_inputs
+set_output_delay {*}$fabric -max 1250 $ahb_outputs
+set_output_delay {*}$fabric -min 0 $ahb_outputs
+
+# Scan ports, which carry functional paths only from the last flop of each chain
+# Chains 0 to 43 are on core_clk (32 in the partitions, twelve in the top), chain 44 on fabric_clk
+set fabric_chain 44
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 45} {incr chain} {
+    if {$chain == $fabric_chain} continue
+    lappend core_scan_in [get_ports "scan_in\[$chain\]"]
+    lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+}
+set fabric_scan_in [get_ports "scan_in\[$fabric_chain\]"]
+set fabric_scan_out [get_ports "scan_out\[$fabric_chain\]"]
+set_input_delay {*}$core -max 600 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 600 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+set_input_delay {*}$fabric -max 600 $fabric_scan_in
+set_input_delay {*}$fabric -min 0 $fabric_scan_in
+set_output_delay {*}$fabric -max 600 $fabric_scan_out
+set_output_delay {*}$fabric -min 0 $fabric_scan_out
+
+# Clock domain crossings
+# The two clocks are asynchronous. Every crossing ends in a synchronizer or a bundle register that a synchronized
+# handshake qualifies, so its delay is bounded to one core period instead of being cut, and hold is not checked.
+set_max_delay 1203 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+set_max_delay 1203 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+
+# Reset pins
+# core_rst_n and fabric_rst_n are asynchronous and reach only their reset synchronizers, so they get the same bound.
+# The zero input delay on each only gives it a clock for check_setup: the bound is what times it.
+set_input_delay {*}$core 0 [get_ports core_rst_n]
+set_input_delay {*}$fabric 0 [get_ports fabric_rst_n]
+set_max_delay 1203 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]

@@ -1,0 +1,61 @@
+# wleq_slice, scan shift mode (ps, fF)
+source /opt/signoff/sdc.tcl
+
+# Both clocks at the tester rate
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+create_clock -name fabric_clk -period 10000 [get_ports fabric_clk]
+set_clock_uncertainty -setup 36 [get_clocks {core_clk fabric_clk}]
+set_clock_uncertainty -hold 8 [get_clocks {core_clk fabric_clk}]
+
+# Shift mode holds scan enable high, so only the scan paths into the flops are timed.
+set_case_analysis 1 [get_ports scan_en]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Port drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Tester ports at half the period, each on the clock of the logic behind it
+# Chains 0 to 43 are on core_clk (32 in the partitions, twelve in the top), chain 44 on fabric_clk
+set fabric_chain 44
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 45} {incr chain} {
+    if {$chain == $fabric_chain} continue
+    lappend core_scan_in [get_ports "scan_in\[$chain\]"]
+    lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+}
+set fabric_scan_in [get_ports "scan_in\[$fabric_chain\]"]
+set fabric_scan_out [get_ports "scan_out\[$fabric_chain\]"]
+set core [at_mean_arrival core_clk]
+set fabric [at_mean_arrival fabric_clk]
+set core_inputs [concat [get_ports {win_* err_* test_mode core_rst_n}] $core_scan_in]
+set core_outputs [concat [get_ports sym_*] $core_scan_out]
+set fabric_inputs [concat [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready fabric_rst_n}] $fabric_scan_in]
+set fabric_outputs [concat [get_ports {hrdata[*] hreadyout hresp}] $fabric_scan_out]
+set_input_delay {*}$core -max 5000 $core_inputs
+set_input_delay {*}$core -min 0 $core_inputs
+set_output_delay {*}$core -max 5000 $core_outputs
+set_output_delay {*}$core -min 0 $core_outputs
+set_input_delay {*}$fabric -max 5000 $fabric_inputs
+set_input_delay {*}$fabric -min 0 $fabric_inputs
+set_output_delay {*}$fabric -max 5000 $fabric_outputs
+set_output_delay {*}$fabric -min 0 $fabric_outputs
+
+# Clock domain crossings
+# The clocks stay asynchronous in shift mode. Crossings are bounded to one period instead of being cut, and hold is
+# not checked, because no scan chain crosses between the domains.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+
+# Reset pins
+# The resets stay asynchronous to both clocks through the reset synchronizers, so they keep a bound and no hold check.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]

@@ -1,0 +1,72 @@
+# Stage checks that stop the flow
+
+# Macros inside the core, on the manufacturing grid and clear of each other
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set tech [[ord::get_db] getTech]
+    set grid [expr {[$tech hasManufacturingGrid] ? [$tech getManufacturingGrid] : 1}]
+    set core [$block getCoreArea]
+    set macros {}
+    set faults {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set name [$inst getName]
+        set box [$inst getBBox]
+        lappend macros [list $name $box]
+        if {![$inst isPlaced]} {
+            lappend faults "$name is not placed"
+            continue
+        }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            lappend faults "$name lies outside the core"
+        }
+        lassign [$inst getOrigin] x y
+        if {$x % $grid || $y % $grid} {
+            lappend faults "$name at ($x, $y) is off the manufacturing grid of $grid"
+        }
+    }
+    foreach first $macros {
+        foreach second $macros {
+            lassign $first name_a box_a
+            lassign $second name_b box_b
+            if {[string compare $name_a $name_b] >= 0} continue
+            if {[$box_a xMin] < [$box_b xMax] && [$box_b xMin] < [$box_a xMax] &&
+                [$box_a yMin] < [$box_b yMax] && [$box_b yMin] < [$box_a yMax]} {
+                lappend faults "$name_a overlaps $name_b"
+            }
+        }
+    }
+    foreach fault $faults { puts "ERROR macro: $fault" }
+    if {[llength $faults]} { error "[llength $faults] illegal macros" }
+    puts "macros: [llength $macros] legal"
+}
+
+# Every supply pin on a supply net of its own kind
+proc check_supplies {} {
+    set block [ord::get_db_block]
+    set faults 0
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            set kind [[$iterm getMTerm] getSigType]
+            if {$kind ni {POWER GROUND}} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne $kind} {
+                if {$faults < 20} { puts "ERROR supply: [$inst getName]/[[$iterm getMTerm] getName] is not on a $kind net" }
+                incr faults
+            }
+        }
+    }
+    if {$faults} { error "$faults supply pins unconnected" }
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            check_power_grid -net [$net getName]
+        }
+    }
+    puts "supplies: every supply pin connected"
+}
+
+# No unconstrained endpoint, no clockless register, no missing port delay
+proc check_constrained {} {
+    if {![check_setup -verbose]} { error "check_setup found unconstrained or unclocked paths" }
+    puts "constraints: check_setup clean"
+}

@@ -1,0 +1,35 @@
+# Settings shared by both levels
+
+# Synthesis
+set synth(period) 1203
+set synth(flop_vt) LVT
+set synth(abc_driver) BUFx2_ASAP7_75t_L
+set synth(abc_load) 3.898
+set synth(tiehi) {TIEHIx1_ASAP7_75t_R H}
+set synth(tielo) {TIELOx1_ASAP7_75t_R L}
+set synth(buffer) {BUFx2_ASAP7_75t_R A Y}
+# DFFHQx4 and DFFLQx4 have no scan twin, so flops must map to the DFFHQN family that the scan swap handles.
+# The design has no falling-edge flop, so the DFFLQN family is left out too.
+set synth(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFLQN*}
+set synth(blackboxes) {}
+
+# Placement grid
+set floorplan(site) asap7sc7p5t
+set floorplan(tap_cell) TAPCELL_ASAP7_75t_R
+set floorplan(tap_distance) 25
+
+# Supply pins of every cell and macro
+set pdn(power_pins) {^VDD$}
+set pdn(ground_pins) {^VSS$}
+
+# Routing layers and RC estimates
+set route(signal_layers) M2-M6
+set route(clock_layers) M4-M6
+set route(clock_rc_layer) M5
+
+# Legalization reach in um, x and y
+set place(max_displacement) {100 100}
+
+# Repair
+set repair(slew_margin) 20
+set repair(cap_margin) 20

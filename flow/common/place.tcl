@@ -1,0 +1,41 @@
+# Placement stage: global placement, pins, scan chains, repair and detailed placement at SS
+source flow/common/open.tcl
+
+read_libs SS
+read_db $out/pdn.odb
+read_sdc $design(sdc)
+set_estimate_rc
+set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
+set_dont_use $synth(dont_use)
+
+# Pins follow the cells they serve
+global_placement -skip_io -density $place(density)
+source flow/$level/floorplan.tcl
+place_level_pins
+
+# Chains are stitched by location, once the flops have one
+global_placement -density $place(density) -timing_driven
+source flow/common/scan_stitch.tcl
+check_constrained
+
+# Repair at SS
+estimate_parasitics -placement
+repair_design -slew_margin $repair(slew_margin) -cap_margin $repair(cap_margin)
+repair_timing -setup -skip_pin_swap -verbose
+# A register drawn down a channel toward a south pin can sit a whole partition height from a free row.
+detailed_placement -max_displacement $place(max_displacement)
+optimize_mirroring
+check_placement -verbose
+
+# Reports
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $out/reports/place_setup.txt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $out/reports/place_hold.txt
+report_design_area
+set summary [open $out/reports/place_summary.txt w]
+puts $summary "wns [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
+puts $summary "tns [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]"
+puts $summary "hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
+puts $summary "utilization [format %.1f [expr {100.0 * [rsz::utilization]}]]"
+close $summary
+write_db $out/place.odb

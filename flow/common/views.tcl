@@ -1,0 +1,18 @@
+# Views of a placed block for the level above: abstract LEF, or a Liberty model at one corner
+source flow/common/open.tcl
+
+set corner $::env(CORNER)
+read_libs $corner
+read_db $out/place.odb
+file mkdir $out/views
+
+if {$::env(VIEW) eq "lef"} {
+    write_abstract_lef -bloat_occupied_layers $out/views/$design(top).lef
+} else {
+    # One corner a session: with several loaded, the fast model takes the slow clock-to-output.
+    set ::timing_view 1
+    read_sdc $design(sdc)
+    set_estimate_rc
+    estimate_parasitics -placement
+    write_timing_model -library_name $design(top)_$corner $out/views/$design(top)_$corner.lib
+}

@@ -1,0 +1,30 @@
+# wleq_slice
+
+set design(top) wleq_slice
+set design(sdc) constraints/wleq_slice.func.sdc
+set design(blocks) wleq_partition
+set synth(blackboxes) wleq_partition
+
+# Outline from the partition's size: two rows of four around the spine, channels between columns, end strips
+set floorplan(core_margin) 1.08
+set floorplan(spine) 60.0
+set floorplan(channel) 10.0
+set floorplan(end_strip) 20.0
+set floorplan(macro_halo) 1.08
+set floorplan(macro_pin_pitch) 0.048
+
+# The top routes up to M7, the only layer over the partitions
+set route(signal_layers) M2-M7
+set route(clock_layers) M4-M7
+
+# Scan: twelve core chains and one fabric chain of the top's own flops
+set scan(chains) {core_clk {32 33 34 35 36 37 38 39 40 41 42 43} fabric_clk {44}}
+
+# Placement
+set place(density) 0.70
+
+# Floorplan and scan targets held by scripts/check_floorplan.tcl
+set check(pin_edges) {win_* west sym_* east err_* east * south}
+set check(partition_orient) {north R0 south MX}
+set check(max_channel) 12.0
+set check(top_layer) M7
