@@ -35,7 +35,7 @@ it. The status column says what has been run so far and with what result.
        reset.
      - Testbench run ``workload`` (over 2048 windows of random data);
        gate simulation of the final netlists.
-     - see runs/
+     - passes: ``workload`` (2,336 windows) and ``dd`` at commit 293bccf; gate simulation of the synthesized netlists passes; final netlists not built yet.
    * - R3
      - "Each update starts from taps that include the previous one" is false at
        full rate. A model built on it mismatches from the second update.
@@ -44,7 +44,7 @@ it. The status column says what has been run so far and with what result.
        model. Largest stable step derived for this delay.
      - Runs ``workload`` (full rate) and ``gaps`` (``win_valid`` gaps of 1 to 4
        cycles), compared bit exactly with the model.
-     - see runs/
+     - passes: ``workload`` and ``gaps`` at commit 293bccf.
    * - R4
      - A core reset alone during an access leaves ``hreadyout`` low forever; a
        fabric reset alone clears the bundle while the core captures it; a
@@ -56,7 +56,7 @@ it. The status column says what has been run so far and with what result.
        synchronizers and a round trip.
      - Runs ``reset_core``, ``reset_fabric`` and ``reset_both``; AHB protocol
        assertions in every run.
-     - see runs/
+     - passes: the three reset runs and the assertions in all eight runs at commit 293bccf.
    * - R5
      - With synchronous resets behind clock gates, the gated registers never see
        an edge during reset and keep X; the first ``tap_load`` broadcasts X.
@@ -64,7 +64,7 @@ it. The status column says what has been run so far and with what result.
      - ``wleq_clock_gate`` ORs the domain's reset into its enable.
      - Four-state reset simulation (no control output unknown after reset); gate
        simulation from random starts.
-     - open: the four-state run is not written yet.
+     - passes on the RTL (``scripts/reset_xcheck.sh``, which fails with the reset taken out of the clock-gate enable); gate simulation of the synthesized netlists passes; final netlists not built yet.
    * - R6
      - Rounding without saturation: an accumulator at 0x7F800 rounds to -128, a
        gradient at 0x7FFFF wraps, the CMA error of about 2^22 wraps in 8 bits.
@@ -72,7 +72,7 @@ it. The status column says what has been run so far and with what result.
      - Saturation at every rounding and accumulation: symbols, error,
        gradients, accumulators, rounded taps.
      - Run ``sat``, directed to both limits of each, checked against the model.
-     - see runs/
+     - passes: ``sat`` at commit 293bccf.
    * - R7
      - DD errors across a core reset: a tag from before the reset passes the age
        test and is paired with a new or never-written window.
@@ -81,20 +81,20 @@ it. The status column says what has been run so far and with what result.
        saturating at 2048. Others refused and counted.
      - Run ``dd``: core reset alone during DD traffic with tags continuing across
        it, drop counters read back.
-     - see runs/
+     - passes: ``dd`` at commit 293bccf.
    * - R8
      - A configuration budget of about 40 pins is short of the 51 needed.
      - low
      - 51 configuration pins (mode 2, update enable 1, three radii of 16).
      - Partition pin count in the floorplan report.
-     - see runs/
+     - closed: 51 configuration pins; 963 partition signal pins on the spine edge (check_floorplan, run P1).
    * - R9
      - The top's own logic was estimated at 14,000 cells, where its registers
        alone suggest 20,000 to 24,000.
      - medium
      - The first synthesis counts the top, and the plan takes that count.
      - First synthesis cell counts in runs/ and the README.
-     - see runs/
+     - open: the top synthesizes to 54,742 cells (52,358 without buffers and ties), over the ceiling of 42,000 (run P1).
    * - R10
      - Unbalanced chains: partitions about 525 flip-flops, top core chains about
        1,750.
@@ -102,7 +102,7 @@ it. The status column says what has been run so far and with what result.
      - Twelve top core chains and one fabric chain, ``scan_in[44:0]`` and
        ``scan_out[44:0]``.
      - Scan shift simulation through every chain, with chain lengths.
-     - open: chains are not stitched yet.
+     - open: chains stitched (partition 4 of 527 to 528 flip-flops, top 12 of 606 to 616 and one of 58, run P1); the shift simulation is not written yet.
    * - R11
      - Vt recovery to 35% of logic cells alone leaves the top near 24% RVT of all
        cells.

@@ -72,6 +72,18 @@ The first count pointed to 4. The refined RTL is smaller, and at 5 it comes
 nearest 25,000 once placement adds its buffers, so 5 was kept. Widths below are
 given at ``TAPS`` = 5 where a number is needed.
 
+The top's own logic synthesizes to 54,742 cells at ``TAPS`` = 5, or 52,358
+without buffers and ties, against the 14,000 of the requirements' estimate and
+the planned 28,000 (synthesis may hold 1.5 times that, 42,000). The two tap
+engines take about 21,000 cells each, some 535 cells a tap for the cluster add,
+the step shifter, the saturating accumulator, the register write and the
+rounding, and the four pair sums take about 3,400 each. Every register that
+feeds another register directly also costs an inverter, because ASAP7 scan
+flip-flops have only an inverted output. This size is open. The plan's two-beat
+transfer of gradients and taps, or accumulating each polarization's taps in two
+halves, would roughly halve the tap engines at the cost of one or two loop
+cycles (the loop limit is 12).
+
 Every filter row has four real inputs ``c``: 0 = X I, 1 = X Q, 2 = Y I,
 3 = Y Q, and two real outputs ``r``: 0 = I, 1 = Q. The partition window
 ``win_data[24*TAPS-1:0]`` holds, for each ``t``, the X sample ``n(k, t)`` at
@@ -464,28 +476,40 @@ and the first global route, and frozen at RTL freeze.
 
    * - Item
      - First size
+     - Placed trial (TAPS = 5)
    * - partition
-     - 95 x 90 um, RAM flush with the east edge, pins facing west
+     - 95 x 90 um
+     - 98 x 90 um, RAM R0 flush with the east edge, pins facing west
    * - partition pins
-     - every signal on the south (spine) edge, supply pins on M6 straps
+     - every signal on the south (spine) edge
+     - the same, west of the RAM, ``core_clk`` in the middle; supply pins on M6 straps
    * - partition rows
      - north row X0, X1, Y0, Y1 placed R0; south row X2, X3, Y2, Y3 placed MX
+     - the same
    * - vertical channels
      - 10 um, plain (repeaters and clock only)
+     - 10 um, under soft placement blockages
    * - spine
      - 60 um tall, full width, holding the top logic
+     - the same
    * - west and east end strips
      - 20 um, port registers
+     - the same
    * - top outline
      - about 480 x 245 um (2:1)
+     - 464.2 x 242.2 um (1.92:1)
 
-The partition holds about 25,000 cells and the 1,404 um2 RAM. At about 0.13 um2
-a cell that is 3,300 um2 of cells, so the 8,550 um2 outline starts at 55%,
-near the 54% target at freeze. The spine carries about 1,250 signals beside a
-tap engine (a pair sum of 440, taps of 320, window slices of about 230,
-symbols, errors and configuration). A 60 um spine has 1,250 M4 and 940 M6 tracks,
-so after the router's 0.25 reduction this is about 60% of them. The top's only layer
-over the partitions is M7, so every west to east route runs in the spine.
+The partition synthesizes to 22,660 standard cells of 2,964 um2 beside the
+1,380 um2 RAM. Scan flip-flops and placement repair add to the cell area, and a
+98 x 90 um outline with a 1.08 um core margin puts cells, taps and RAM at 53.9%
+of the core after placement, against the 54% target at freeze. The top's width
+follows from four partitions, three 10 um channels and two 20 um end strips, and
+its height from two partition rows and the 60 um spine. The spine carries about
+1,250 signals beside a tap engine (a pair sum of 440, taps of 320, window slices
+of about 230, symbols, errors and configuration). A 60 um spine has 1,250 M4 and
+940 M6 tracks, so after the router's 0.25 reduction this is about 60% of them.
+The top's only layer over the partitions is M7, so every west to east route runs
+in the spine.
 
 ``core_clk`` enters at the middle of the south edge, rises in the centre channel
 to the spine and branches to the two tap engines and from each to the four clock

@@ -172,7 +172,7 @@ class Case:
         return (not self.slice.core.in_reset() and self.slice.fabric.core_reset_sync[1] == 1
                 and not self.slice.fabric.in_reset())
 
-    # AHB helpers for fabric threads
+    # AHB access for fabric threads
     def queue(self, *transfers):
         self.master.queue.extend(transfers)
         return transfers

@@ -1,0 +1,65 @@
+Runs
+====
+
+One row for each run that decided something. Every run of this table was made at
+the SS corner in ``func`` mode, with the SDCs of its commit, scan flip-flops
+swapped in and chains stitched, clock gates, 5% OCV derates and the clock
+uncertainties, with ideal clocks (no clock tree yet). Overflow and DRC counts come
+with global and detailed routing, which have not been run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - T1
+     - 084352b
+     - wleq_partition
+     - synthesis (first RTL)
+     -
+     -
+     -
+     -
+     -
+     - 28,437 cells at TAPS = 5, 23,430 at 4
+   * - T2
+     - 038a01e
+     - wleq_partition
+     - synthesis (refined RTL)
+     -
+     -
+     -
+     -
+     -
+     - 22,661 cells at TAPS = 5, 19,110 at 4
+   * - P1
+     - 293bccf
+     - wleq_partition
+     - placement
+     - +49.2
+     - 0
+     - -7.7
+     - not routed
+     - not routed
+     - 98 x 90 um, 4,529 um2 of cells and RAM, 53.9%
+   * - P1
+     - 293bccf
+     - wleq_slice
+     - placement
+     - +113.2
+     - 0
+     - -7.3
+     - not routed
+     - not routed
+     - 464.2 x 242.2 um, 54,742 cells at synthesis, 71.0%
+
+Records: synthesis and the tap count (trial-synthesis.rst), placement of both
+levels (trial-placement.rst). Pictures are in images/, made by ``make pictures``.
