@@ -175,3 +175,12 @@ pictures: $(partition_dir)/place.odb $(slice_dir)/place.odb
 	QT_QPA_PLATFORM=offscreen ODB=$(slice_dir)/place.odb PNG=runs/images/$(slice)_place.png WIDTH=720 CELLS=0 \
 	  $(OPENROAD) -no_init -exit scripts/layout_picture.tcl > $(slice_dir)/logs/picture.log 2>&1
 	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/shrink_picture.py -rd png=runs/images/$(slice)_place.png -rd width=480
+
+# Trial global route of a placed level, for its overflow and congestion before the clock tree
+.PHONY: groute-partition groute-slice
+groute-partition: $(partition_dir)/place.odb
+	LEVEL=$(partition) OUT=$(partition_dir) $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/common/global_route.tcl > $(partition_dir)/logs/groute.log 2>&1
+	@grep -A12 "Final congestion report" $(partition_dir)/logs/groute.log | tail -10
+groute-slice: $(slice_dir)/place.odb
+	LEVEL=$(slice) OUT=$(slice_dir) $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/common/global_route.tcl > $(slice_dir)/logs/groute.log 2>&1
+	@grep -A12 "Final congestion report" $(slice_dir)/logs/groute.log | tail -10

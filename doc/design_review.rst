@@ -24,7 +24,7 @@ it. The status column says what has been run so far and with what result.
        between the two partitions of a column. Two-beat gradient and tap transfer
        as the fallback (loop 12 of 12).
      - First top global route: overflow and congestion map in runs/.
-     - open: the top has not been routed yet.
+     - first global route (run G1, before the clock tree): no overflow after 7 extra iterations; M4 32%, M6 31%. Open until the routed top.
    * - R2
      - The kit's RAM model ORs each write into the old word and starts at X, so
        the first CMA update reads X and every symbol goes X. After 2048 windows

@@ -4,8 +4,8 @@ Runs
 One row for each run that decided something. Every run of this table was made at
 the SS corner in ``func`` mode, with the SDCs of its commit, scan flip-flops
 swapped in and chains stitched, clock gates, 5% OCV derates and the clock
-uncertainties, with ideal clocks (no clock tree yet). Overflow and DRC counts come
-with global and detailed routing, which have not been run.
+uncertainties, with ideal clocks (no clock tree yet). Slack at G1 uses parasitics estimated from
+the global route. Detailed routing has not been run, so there is no DRC count.
 
 .. list-table::
    :header-rows: 1
@@ -60,6 +60,26 @@ with global and detailed routing, which have not been run.
      - not routed
      - not routed
      - 464.2 x 242.2 um, 54,742 cells at synthesis, 71.0%
+   * - G1
+     - this record's commit
+     - wleq_partition
+     - global route (on P1)
+     - +4.3
+     - 0
+     -
+     - 0
+     - not routed
+     - M2 31%, M3 34% of resources
+   * - G1
+     - this record's commit
+     - wleq_slice
+     - global route (on P1)
+     - +19.5
+     - 0
+     -
+     - 0 after 7 extra iterations
+     - not routed
+     - M4 32%, M6 31%, M7 0.8% of resources
 
 Records: synthesis and the tap count (trial-synthesis.rst), placement of both
-levels (trial-placement.rst). Pictures are in images/, made by ``make pictures``.
+levels and the trial global route (trial-placement.rst). Pictures are in images/, made by ``make pictures``.

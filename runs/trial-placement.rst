@@ -58,3 +58,38 @@ halos, pin sides, macro orientation, channels at most 12 um, scan chains,
 routing layers), and ``signoff run --early`` gave SIGNOFF PARTIAL with no failure
 at both levels. Not run yet: clock trees, routing, extraction, and every sign-off
 check that needs a routed database.
+
+Trial global route
+------------------
+
+Run G1 is ``make groute-partition groute-slice`` on the P1 databases, with the
+kit's usual 0.25 reduction on every layer and each level's own layers (M2 to M6
+in the partition, M2 to M7 at the top). It was run to learn early whether the
+60 um spine carries the top's signals (review finding R1), before any clock tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Overflow
+     - Busiest layers
+     - WNS on the routes
+   * - wleq_partition
+     - 0
+     - M3 33.7%, M2 31.4%
+     - +4.3 ps
+   * - wleq_slice
+     - 0, after 7 extra iterations
+     - M4 32.3%, M6 31.5%, M2 31.3%; M7 0.8%
+     - +19.5 ps
+
+The top's first pass overflowed and the router's extra iterations cleared it,
+so the spine stays at 60 um and the two-beat fallback is not needed for now. With
+no overflow left the router wrote no congestion map. The usage figures cover the
+whole die, partitions included, so the spine itself is fuller than they show.
+The partition's slack drops from +49.2 to +4.3 ps on the routes, in the error
+unit's stage from the Booth digits to the error register::
+
+    Startpoint: u_error.digit_negative[0]$_DFF_P_
+    Endpoint: u_error.update_error[13]$_DFF_P_
+              4.3   slack (MET)

@@ -12,8 +12,9 @@ and holds an AHB-Lite register slave on its own fabric clock.
 ![wleq_slice after placement](runs/images/wleq_slice_place.png)
 
 The design is **not signed off**. Both levels are synthesized and placed (run P1
-at commit 293bccf); clock trees, routing, GDS and the whole sign-off run are
-still to come, and every open item stands in `signoff/pending`.
+at commit 293bccf), and a trial global route of each placed level has no overflow
+(run G1). Clock trees, routing, GDS and the whole sign-off run are still to come,
+and every open item stands in `signoff/pending`.
 
 ## Targets and results
 
@@ -29,6 +30,7 @@ still to come, and every open item stands in `signoff/pending`.
 | RVT share of cells | at least 30% | 82.1% partition, 75.3% top, synthesized netlists | P1 |
 | Partition utilization | 54% at RTL freeze | 53.9% (98 x 90 um) | P1 |
 | Plain channels between partitions | at most 12 um | 10 um | P1, `check_floorplan` |
+| Spine routing (review R1) | no overflow | 0 after the router's extra iterations, M4 32%, M6 31% | G1 |
 | Top outline | about 2:1 | 464.2 x 242.2 um (1.92:1) | P1 |
 | Static IR drop | 2.5% (0.75% partition, 1.75% top) | not measured | |
 | Cells | about 214,000 | 236,030 at synthesis (8 x 22,661 + 54,742) | T2, P1 |
@@ -65,6 +67,7 @@ Verilog, KLayout, Python 3 and the ASAP7 platform of OpenROAD-flow-scripts in
     make all          # both levels through placement, with the partition's views
     make ci           # the test command: what CI runs, about 15 minutes on 8 cores
     make pictures     # the layout pictures under runs/images
+    make groute-slice # trial global route of the placed top
     python3 model/gen_cases.py    # regenerate tests/cases from the model
 
 CI runs `.ci/run`, which calls `make ci`: the model's own checks, the cases
