@@ -61,7 +61,7 @@ the global route. Detailed routing has not been run, so there is no DRC count.
      - not routed
      - 464.2 x 242.2 um, 54,742 cells at synthesis, 71.0%
    * - G1
-     - this record's commit
+     - feca640
      - wleq_partition
      - global route (on P1)
      - +4.3
@@ -71,7 +71,7 @@ the global route. Detailed routing has not been run, so there is no DRC count.
      - not routed
      - M2 31%, M3 34% of resources
    * - G1
-     - this record's commit
+     - feca640
      - wleq_slice
      - global route (on P1)
      - +19.5
