@@ -184,3 +184,9 @@ groute-partition: $(partition_dir)/place.odb
 groute-slice: $(slice_dir)/place.odb
 	LEVEL=$(slice) OUT=$(slice_dir) $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/common/global_route.tcl > $(slice_dir)/logs/groute.log 2>&1
 	@grep -A12 "Final congestion report" $(slice_dir)/logs/groute.log | tail -10
+
+# Trial clock tree of the placed partition, with setup and hold repair at SS and FF
+.PHONY: cts-partition
+cts-partition: $(partition_dir)/place.odb
+	LEVEL=$(partition) OUT=$(partition_dir) $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/common/cts.tcl > $(partition_dir)/logs/cts.log 2>&1
+	@cat $(partition_dir)/reports/cts_summary.txt

@@ -81,5 +81,17 @@ the global route. Detailed routing has not been run, so there is no DRC count.
      - not routed
      - M4 32%, M6 31%, M7 0.8% of resources
 
+   * - C1
+     - the commit that adds flow/common/cts.tcl
+     - wleq_partition
+     - clock tree (on P1)
+     - +21.6
+     - 0
+     - +4.7
+     - not routed
+     - not routed
+     - 57.2%, 267 clock buffers, 2,566 hold buffers
+
 Records: synthesis and the tap count (trial-synthesis.rst), placement of both
-levels and the trial global route (trial-placement.rst). Pictures are in images/, made by ``make pictures``.
+levels, the trial global route and the partition's trial clock tree
+(trial-placement.rst). Pictures are in images/, made by ``make pictures``.

@@ -93,3 +93,43 @@ unit's stage from the Booth digits to the error register::
     Startpoint: u_error.digit_negative[0]$_DFF_P_
     Endpoint: u_error.update_error[13]$_DFF_P_
               4.3   slack (MET)
+
+Trial clock tree of the partition
+---------------------------------
+
+Run C1 is ``make cts-partition`` on the P1 partition: the tree through the
+partition's four clock gates with LVT buffers and a BUFx12 root, the SDC read
+again with the tree built, then setup repair at SS and hold repair at SS and FF
+with 5 ps of margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - P1 (placed)
+     - C1 (clock tree)
+   * - WNS at SS
+     - +49.2 ps
+     - +21.6 ps
+   * - hold, worst of SS and FF
+     - -7.7 ps (ideal clocks)
+     - +4.7 ps
+   * - utilization
+     - 53.9%
+     - 57.2%
+   * - clock buffers
+     -
+     - 267
+   * - hold buffers
+     -
+     - 2,566
+
+The tree builder put the RAM and the four clock gates on a separate macro tree
+(``Clock net "core_clk" for macros has 5 sinks``), so the gated registers are
+clocked early against the free-running ones: report_clock_skew reads 205 ps of
+setup skew, from 272 ps at a gradient flip-flop to 103 ps at the gradient clock
+gate. Most of the 2,566 hold buffers make up for that skew and for the RAM's
+50 ps hold on its inputs (the worst hold path ends at the RAM). The closing notes
+on asap7 advise taking the RAM's clock pin off the macro tree and hanging it and
+the gates on the register tree; that is the next change to this stage. The top
+has no clock tree yet.

@@ -13,7 +13,8 @@ and holds an AHB-Lite register slave on its own fabric clock.
 
 The design is **not signed off**. Both levels are synthesized and placed (run P1
 at commit 293bccf), and a trial global route of each placed level has no overflow
-(run G1). Clock trees, routing, GDS and the whole sign-off run are still to come,
+(run G1), and the partition has a trial clock tree (run C1). The top's clock
+tree, routing, GDS and the whole sign-off run are still to come,
 and every open item stands in `signoff/pending`.
 
 ## Targets and results
@@ -21,7 +22,7 @@ and every open item stands in `signoff/pending`.
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Setup at SS with 5% OCV, core clock 1.203 ns | WNS >= 0 | partition +49.2 ps, top +113.2 ps, after placement with ideal clocks | P1, 293bccf |
-| Hold at SS and FF | >= 0 | -7.7 ps and -7.3 ps at SS before any clock tree or hold repair; FF not run | P1 |
+| Hold at SS and FF | >= 0 | partition +4.7 ps at SS and FF after its trial clock tree (setup +21.6 ps); top -7.3 ps at SS before any tree | C1, P1 |
 | Fabric clock 2.5 ns, AHB in and out 1.25 ns | met | inside the top's WNS above | P1 |
 | Symbols per polarization per cycle | 4 | 4.000 | bench `workload`, 293bccf |
 | Sample in to symbol out | at most 11 cycles | 10 | bench `workload` |
@@ -68,6 +69,7 @@ Verilog, KLayout, Python 3 and the ASAP7 platform of OpenROAD-flow-scripts in
     make ci           # the test command: what CI runs, about 15 minutes on 8 cores
     make pictures     # the layout pictures under runs/images
     make groute-slice # trial global route of the placed top
+    make cts-partition  # trial clock tree of the placed partition
     python3 model/gen_cases.py    # regenerate tests/cases from the model
 
 CI runs `.ci/run`, which calls `make ci`: the model's own checks, the cases
