@@ -82,7 +82,7 @@ the global route. Detailed routing has not been run, so there is no DRC count.
      - M4 32%, M6 31%, M7 0.8% of resources
 
    * - C1
-     - the commit that adds flow/common/cts.tcl
+     - d6adc6c
      - wleq_partition
      - clock tree (on P1)
      - +21.6
