@@ -125,11 +125,13 @@ with 5 ps of margin.
      - 2,566
 
 The tree builder put the RAM and the four clock gates on a separate macro tree
-(``Clock net "core_clk" for macros has 5 sinks``), so the gated registers are
-clocked early against the free-running ones: report_clock_skew reads 205 ps of
-setup skew, from 272 ps at a gradient flip-flop to 103 ps at the gradient clock
-gate. Most of the 2,566 hold buffers make up for that skew and for the RAM's
-50 ps hold on its inputs (the worst hold path ends at the RAM). The closing notes
-on asap7 advise taking the RAM's clock pin off the macro tree and hanging it and
-the gates on the register tree; that is the next change to this stage. The top
+(``Clock net "core_clk" for macros has 5 sinks``). report_clock_skew reads 205 ps,
+but that figure is taken between a gradient flip-flop (272 ps of latency) and the
+clock pin of its own gate (103 ps), which sits higher in the tree by design, so it
+says little about the skew between registers. The 2,566 hold buffers were not
+broken down by endpoint in this run. The worst hold path ends at the RAM, whose
+inputs need 50 ps of hold, and the closing notes on asap7 advise taking the RAM's
+clock pin off the macro tree and hanging it on the register tree. A second run
+with ``-balance_levels`` gave the same figures. Finding where the hold buffers go
+is the next step for this stage. The top
 has no clock tree yet.
