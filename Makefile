@@ -118,7 +118,7 @@ $$($(1)_dir)/eco.odb: $$($(1)_dir)/eco.stamp
 	@cat $$($(1)_dir)/reports/eco_summary.txt
 
 $$($(1)_dir)/final.stamp: FORCE $$($(1)_dir)/eco.odb
-	$$(call stamp,$$($(1)_dir)/eco.odb $$($(1)_sdc) $(common_tcl) flow/common/final.tcl $$($(1)_settings),$$(FLOW_OVERRIDES))
+	$$(call stamp,$$($(1)_dir)/eco.odb $$($(1)_sdc) $(common_tcl) flow/common/final.tcl flow/common/checks.tcl $$($(1)_settings),$$(FLOW_OVERRIDES))
 
 $$($(1)_dir)/final.odb: $$($(1)_dir)/final.stamp
 	LEVEL=$$($(1)) OUT=$$($(1)_dir) $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/common/final.tcl > $$($(1)_dir)/logs/final.log 2>&1 \
@@ -186,7 +186,7 @@ test-vt:
 
 # Each stage check fails once on a bad input: an SDC without port delays, an SDC naming a missing port,
 # an outline too short for the SRAM, an SRAM moved out of the core, supply pins that match no
-# pattern, a wrong pin edge, and clock pins beyond reach of their driver
+# pattern, a wrong pin edge, clock pins beyond reach of their driver, and an output port net with a second load
 test_dir := $(BUILD)/$(partition)/tests
 expect_failure = { if $(1) > $(test_dir)/$(2).log 2>&1; then echo "$(2): passed, but must fail"; exit 1; fi; \
 	grep -q "$(3)" $(test_dir)/$(2).log || { echo "$(2): failed for another reason"; tail -5 $(test_dir)/$(2).log; exit 1; }; \
@@ -203,7 +203,8 @@ test-checks: $(partition_dir)/place.odb
 	@$(call expect_failure,LEVEL=$(partition) OUT=$(test_dir)/supply FLOW_OVERRIDES='pdn(ground_pins) {^VSSX$$}' $(OPENROAD) -exit -no_init flow/common/pdn.tcl,supply,supply pins unconnected)
 	@$(call expect_failure,$(MAKE) -s check-partition CHECK_OVERRIDES='check(pin_edges) {* north}',floorplan,is on the south edge, not north)
 	@$(call expect_failure,LEVEL=$(partition) OUT=$(partition_dir) $(OPENROAD) -exit -no_init tests/cases/vt_clock_reach.tcl,clock_reach,clock nets with sinks beyond)
-	@echo "test-checks: 7 passed, 0 failed"
+	@$(call expect_failure,LEVEL=$(partition) OUT=$(partition_dir) $(OPENROAD) -exit -no_init tests/cases/vt_port_buffer.tcl,port_buffer,port nets with other cells)
+	@echo "test-checks: 8 passed, 0 failed"
 
 # Hand-off of both levels to the chip team: views, layouts, netlists, parasitics, constraints and Vt counts,
 # with the checks that the views are the top's and that the top GDS holds its partitions

@@ -108,3 +108,24 @@ proc check_clock_reach {reach} {
     if {[llength $faults]} { error "[llength $faults] clock nets with sinks beyond $reach um of their driver" }
     puts "clocks: every sink within $reach um of its driver"
 }
+
+# Every port but the clocks on a net of its own with one buffer, which drives an output alone
+# An output net that also fed logic inside kept that logic from repair (runs F6 and F7: 424.7 ps of slew at SS on an
+# inverter behind scan_out[36]).
+proc check_port_buffers {} {
+    set block [ord::get_db_block]
+    set faults {}
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        if {[$bterm getName] in {core_clk fabric_clk}} continue
+        set iterms [$net getITerms]
+        if {![llength $iterms]} continue
+        if {[llength $iterms] != 1 || ![string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+            lappend faults "[$bterm getName] ([llength $iterms] cell pins)"
+        }
+    }
+    foreach fault [lrange $faults 0 19] { puts "ERROR port: $fault" }
+    if {[llength $faults]} { error "[llength $faults] port nets with other cells than one buffer" }
+    puts "ports: each on one buffer"
+}

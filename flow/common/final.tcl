@@ -8,6 +8,7 @@ read_sdc $design(sdc)
 set_propagated_clock [all_clocks]
 
 check_placement -verbose
+check_port_buffers
 
 # Database and DEF first, because extraction drops the router's patches
 write_db $out/final.odb

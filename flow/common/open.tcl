@@ -101,6 +101,7 @@ proc buffer_logic_ports {} {
     set core [$block getCoreArea]
     set count 0
     set kept 0
+    set moved 0
     foreach bterm [$block getBTerms] {
         set net [$bterm getNet]
         set name [$bterm getName]
@@ -117,10 +118,38 @@ proc buffer_logic_ports {} {
                 -buffer_name port_buffer_$count -net_name port_net_$count
             incr count
         }
+        # An output's buffer drives the port alone. insert_buffer hangs every load of the net behind the new
+        # buffer, so a net that also fed logic inside left that logic on the port net, which is kept from
+        # repair: runs F6 and F7 failed sign-off on four inverters there (424.7 ps of slew at SS on scan_out[36]).
+        # Those loads go back to the buffer's input.
+        if {[$bterm getIoType] eq "OUTPUT"} {
+            incr moved [port_buffer_alone $bterm]
+        }
         [$bterm getNet] setDoNotTouch 1
         incr kept
     }
-    puts "ports: $count buffered, $kept port nets kept"
+    puts "ports: $count buffered, $kept port nets kept, $moved loads moved off output port nets"
+}
+
+# Moves every load on an output port's net but the port to the input of the buffer that drives it; returns the count
+proc port_buffer_alone {bterm} {
+    set net [$bterm getNet]
+    set driver {}
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { lappend driver $iterm } else { lappend loads $iterm }
+    }
+    if {![llength $loads]} { return 0 }
+    if {[llength $driver] != 1 || ![string match BUF* [[[[lindex $driver 0] getInst] getMaster] getName]]} {
+        error "port_buffer_alone: [$bterm getName] is not driven by one buffer"
+    }
+    set input [[[[lindex $driver 0] getInst] findITerm A] getNet]
+    $net setDoNotTouch 0
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $input
+    }
+    return [llength $loads]
 }
 
 # Hold repair in both modes

@@ -79,6 +79,7 @@ check_constrained
 
 # Repair at SS
 buffer_logic_ports
+check_port_buffers
 if {[info exists place(block_input_buffer)]} {
     buffer_block_inputs $place(block_input_buffer)
 }
