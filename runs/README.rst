@@ -203,6 +203,26 @@ extraction, except where a sign-off run is named.
      - 0
      - 0
      - 120.3 mW; flat setup -20.6
+   * - F8
+     - 54d14c8
+     - wleq_partition
+     - GDS, clean ``make signoff``, SIGNOFF PASS
+     - +27.5 (sign-off)
+     - 0
+     - +6.4 (sign-off, FF)
+     - 0
+     - 0
+     - 57.5%, 24,922 placed cells, 13.24 mW, wire 120,200 um
+   * - F8
+     - 54d14c8, 26139d7
+     - wleq_slice
+     - GDS after two ECO rounds, clean ``make signoff``; SIGNOFF PASS with ``--record``
+     - +7.1 (sign-off)
+     - 0
+     - +9.7 (sign-off)
+     - 0
+     - 0
+     - 70.3%, 52,024 placed cells, IR drop 0.92%, 121.0 mW; flat setup -4.5, flat hold -0.2 (FF)
    * - B1
      - bbc3e61
      - wleq_slice
@@ -229,7 +249,7 @@ levels, the trial global route and the partition's trial clock tree
 (trial-placement.rst), the first full pass to GDS and sign-off
 (full-pass.rst), the partition's hold buffers (hold-buffers.rst), the top's power
 grid for static drop (ir-grid.rst), the closure of the top with trials K1 and B1
-and the clean runs F5, F6 and F7 (closure.rst), and the ECO stage on F3's routed
+and the clean runs F5 to F8 (closure.rst), and the ECO stage on F3's routed
 top and its rounds (eco.rst).
 
 Pictures

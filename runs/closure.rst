@@ -553,6 +553,183 @@ run was made with ``--record``, and since it did not pass, its row in
 pass (hold +10.8 and +6.2 ps). The scan shift simulation passed all 45 chains,
 no SLVT cell is used, and the floorplan check passed.
 
+Run F8
+------
+
+F8 ran ``make signoff`` in a clean checkout of commit 54d14c8 with an empty
+build folder, 15:01 to 18:31 UTC (10 threads). Two changes came in since F7:
+
+* An output port's buffer drives the port alone. ``insert_buffer`` hangs every
+  load of a net behind the new buffer, so where the chain's last flop also fed
+  its own logic, that logic stayed on the port net, which the flow keeps from
+  repair. ``buffer_logic_ports`` now moves those loads to the buffer's input
+  (19 at the top, among them ``hreadyout``'s three, and 5 in the partition),
+  and ``check_port_buffers`` stops the flow after placement and at the final
+  stage if any port net holds more than one buffer. ``make test-checks`` shows
+  it failing on a placed partition with an inverter moved onto an output's net.
+* The top buffers each partition data input at its pin (trial B1, now on in
+  ``flow/wleq_slice/config.tcl``): 4,312 buffers.
+
+The step summary (``scripts/signoff.sh``)::
+
+    failed: signoff_slice
+    failed: flat_func_SS
+    failed: flat_func_FF
+    signoff: 17 passed, 3 failed
+
+The partition gave ``SIGNOFF PASS wleq_partition: 29 passed`` with the lock
+compared: setup +27.5 ps, hold +6.4 ps, wire 120,200 um, 13.24 mW. The top's
+flow figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - WNS (ps)
+     - Hold, func / shift (ps)
+     - Slew pins
+     - Changes
+   * - placement (ideal clocks)
+     - +5.8
+     - +18.4
+     -
+     - 69.8%
+   * - clock tree
+     - +6.8
+     - +7.6 / +7.6
+     -
+     - 70.3%
+   * - global route
+     - +0.5
+     - +9.2 / +9.2
+     -
+     - no overflow
+   * - ECO before round 1 (own extraction)
+     - -40.2 (78 endpoints)
+     - -1.2 / -1.2
+     - 10
+     -
+   * - ECO round 1
+     - -3.2 (3 endpoints)
+     - +8.5 / +8.5
+     - 0
+     - 163 cells added, 7 resized, 335 nets rerouted; the router stopped once
+       on DRT-1231 at ``u_symbol_output.sym_data[119]``'s SE pin, and the
+       second attempt routed clean
+   * - ECO round 2
+     - +7.1
+     - +9.7 / +10.0
+     - 0
+     - 5 cells added, 1 resized, 12 nets rerouted
+   * - ECO round 3
+     - +7.1
+     - +9.7 / +10.0
+     - 0
+     - nothing to repair; the stage ended
+
+Most of the loss from global route to extraction was slew: repair_design's 49
+buffers on 43 nets alone took the worst path from -40.2 to -8.6 ps, on the
+tap engine's ``step_shift`` fan-out, whose launch clock came 74 ps after the
+capture clock.
+
+The top's sign-off passed every check. It failed only because the pending row
+for the slew pins still stood (``fail pending/*: nothing fails under the
+pending row wleq_slice:electrical: remove the row``): slew at SS was 266.2 ps at
+worst (limit 320), with no pin over at any corner. With that row and the
+record's row removed, ``signoff run signoff/wleq_slice.toml --record`` on F8's
+layout (18:16 to 18:44 UTC) gave::
+
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS wleq_slice: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup +7.1 ps, hold +9.7 ps, clock slew 36.6 ps at TT, port skew 23.6 ps at
+worst, IR drop 0.92% (VSS) and 0.89% (VDD) against 2.0%, 121.0 mW at TT on
+the workload, DRC and LVS clean, 70.3% utilization. The figures went to
+``runs/signoff.csv`` and were committed with the pending list in 26139d7.
+``make signoff`` then ran again on 26139d7 in F8's folder, where every stage
+was up to date and only the sign-off steps ran (see "Run F8, sign-off steps on
+26139d7" below).
+
+Flat timing (``scripts/flat_timing.tcl`` on F8's layouts)::
+
+    flat func SS: setup -4.5 ps (TNS -13.4), hold 16.4 ps
+    flat func FF: setup 277.9 ps (TNS 0.0), hold -0.2 ps
+    flat shift SS: setup 3533.3 ps (TNS 0.0), hold 25.1 ps
+    flat shift FF: setup 4353.2 ps (TNS 0.0), hold 10.0 ps
+
+The partition input buffers took the setup miss from -20.6 to -4.5 ps, and the
+partition's pins now see 31.7 ps of slew on the worst path. What is left on
+both misses is the partition's clock, not its data:
+
+* Setup, 4 endpoints, worst ``u_tap_engine_x.g_tap[3].accumulator[14]`` to
+  ``u_part_x0/tap_q[31]``: the top's sign-off reads +7.3 ps on the same path
+  through the partition's view, 11.8 ps more than flat. The data edge at the pin
+  is sharp now, so the difference lies in the capture clock inside the
+  partition (383.2 ps flat), which the view takes from a clock pin driven at an
+  ideal slew.
+* Hold, one endpoint, -0.2 ps at FF inside ``u_part_y1``: a scan hop from
+  ``u_error.digit_single[3]`` on the free register tree to
+  ``u_gradient.digit_single[7]`` behind the history clock gate. The two branches
+  part at the partition's clock pin, whose first buffers take 75.8 and 86.2 ps
+  at FF behind the top's leaf buffer, so clock reconvergence pessimism removal
+  credits only the top's part of the path (12.2 ps). The partition alone, with
+  an ideal edge at its clock pin, passes with +6.4 ps.
+
+A probe on F8's layouts and sign-off parasitics (``scripts/flat_timing.tcl``'s
+reads, then the slew at the A pins of the two buffers on each partition's
+``core_clk`` net) shows where that edge comes from. ``flat_timing.tcl`` now
+writes these figures in every run (``clock_pins_MODE_CORNER.txt``); the
+committed script was run once on F8 at FF and gave the FF row again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - x0
+     - x1
+     - x2
+     - x3
+     - y0
+     - y1
+     - y2
+     - y3
+   * - clock slew at SS (ps)
+     - 99.1
+     - 161.1
+     - 131.9
+     - 30.2
+     - 29.4
+     - 190.6
+     - 127.2
+     - 84.2
+   * - clock slew at FF (ps)
+     - 83.6
+     - 131.2
+     - 101.7
+     - 23.8
+     - 22.7
+     - 165.4
+     - 95.6
+     - 72.7
+
+The partition is the same in every copy, so the spread is the top's wiring:
+the top's clock leaves drive the partitions' clock pins over long wires, up to
+191 ps at SS into ``u_part_y1``, the copy with the hold miss. Sign-off's clock
+slew check judged the 5,625 register clock pins of the top (36.6 ps at worst at
+TT) and none of the eight partition pins, and the partition's view carries no
+slew limit on ``core_clk``, so neither the flow nor sign-off saw it. The next
+run should give each partition clock pin a clock buffer of the top's own beside
+it, as the data inputs now have, check the slew at those pins in the flow, and
+give the partition's own repair and sign-off a clock input transition near the
+one the top then delivers, with hold margin for the 4 to 6 ps that a block
+loses when read flat. That needs a whole run of both levels, which this record
+does not have.
+
+The scan shift simulation passed at both levels, the four-state reset run
+passed, no SLVT cell is used (RVT 81.8% in the partition, 73.6% of the top's
+own cells, 80.1% of the whole GDS), the floorplan checks, the hand-off and its
+tests passed, and the pictures were drawn from F8.
+
 Trial B1
 --------
 

@@ -127,6 +127,14 @@ not seen, and repair refuses to start on those. The fill now goes before any
 parasitics are read. ``ECO_START=2 scripts/eco.sh`` resumes a stage at its
 second round on the database and extraction that the first wrote.
 
+F8 ran all three rounds in one ``make signoff`` with the fix. Round 1 took
+the top from -40.2 ps (78 endpoints, 10 slew pins) to -3.2 ps; its detailed
+route stopped once on DRT-1231 (``u_symbol_output.sym_data[119]``'s SE pin had
+no access point), and the retry, which also reroutes that pin's net, routed
+with no violation. Round 2 took setup to +7.1 ps with 5 cells, and round 3
+found nothing to repair and ended the stage. Sign-off then read setup +7.1 ps
+and hold +9.7 ps on the result (``closure.rst``, Run F8).
+
 Not checked
 -----------
 
@@ -135,7 +143,8 @@ Not checked
   worst setup path to 0.1 ps.
 * The hold repair met its 5 ps margin on estimated wires, and 4.1 ps is what
   remained once extracted.
-* The retry on DRT-1231 has not run, since no pin lost its access in E1.
+* The retry on DRT-1231 did not run in E1, since no pin lost its access there;
+  it ran in F8 (above).
 * The stage does not touch F3's other sign-off misses (the ``hrdata`` clock
   slew, the ``hwdata`` port buffers and IR drop). Sign-off's output delay miss
   on ``sym_data[43]`` uses port budgets that the flow does not apply, so only a

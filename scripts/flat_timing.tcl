@@ -51,6 +51,19 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 report_annotated_delay -list_not_annotated -max_lines 20 > $out/annotation_${mode}_$corner.txt
 report_checks -path_delay max -group_path_count 10 -digits 1 > $out/setup_${mode}_$corner.txt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $out/hold_${mode}_$corner.txt
+# The edge at each partition's clock pin, taken at the A pins of the partition's buffers on its core_clk net:
+# neither sign-off's clock slew check nor the partition's view judges it (run F8: up to 191 ps at SS)
+set handle [open $out/clock_pins_${mode}_$corner.txt w]
+foreach instance $instances {
+    set name [get_full_name $instance]
+    set loads [get_pins -of_objects [get_nets $name/core_clk] -filter "direction == input"]
+    if {![llength $loads]} { error "flat: no load on $name/core_clk" }
+    foreach pin $loads {
+        puts $handle [format "%s slew rise max %.1f ps, min %.1f ps" [get_full_name $pin] \
+            [get_property $pin slew_max_rise] [get_property $pin slew_min_rise]]
+    }
+}
+close $handle
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]

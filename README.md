@@ -11,19 +11,18 @@ and holds an AHB-Lite register slave on its own fabric clock.
 
 ![wleq_slice after routing](runs/images/wleq_slice_final.png)
 
-The design is **not signed off**. In the latest run, F7 (`runs/closure.rst`),
-`wleq_partition` gives **SIGNOFF PASS** (29 checks, the lock compared), and
-`wleq_slice` passes every check but one: four internal inverters on `scan_out`
-port nets are over the slew limit (424.7 ps against 320 at SS), because the
-flow keeps every port net from repair once its port buffer stands. Setup is
-+5.4 ps and hold +6.2 ps in sign-off; the `test_mode` port buffer and `shift`
-hold that F5 missed now pass. F7 was started as one clean `make signoff` at
-commit a1ed7c5, stopped in its second ECO round on a flow fault (fixed in
-fb727b6), and was finished by resuming the ECO stage and running the sign-off
-steps on its layout. Flat timing meets hold in both modes and misses setup by
-20.6 ps at a partition input that the top drives at 386 ps of slew, which
-the partition's scalar timing view does not see. Everything open stands in
-`signoff/pending`. The tables below are from run F5 where no later run is named.
+The design is **not signed off as a whole**: both levels pass sign-off, and
+flat timing across them misses. Run F8 (`runs/closure.rst`), one `make signoff`
+from a clean checkout of commit 54d14c8 with an empty build folder, gave
+**SIGNOFF PASS** for `wleq_partition` (29 checks, the lock compared), and
+`wleq_slice` passed every check; its verdict was FAIL only because the pending
+row for the slew pins it had just fixed still stood. With that row removed,
+`signoff run --record` on F8's layout gave **SIGNOFF PASS wleq_slice** (29
+checks): setup +7.1 ps, hold +9.7 ps. Flat timing (`scripts/flat_timing.tcl`)
+misses by 4.5 ps of setup at SS and 0.2 ps of hold at FF, both in `func` mode,
+where the partition's clock arrives through the top's tree at a slew that the
+partition's own sign-off and timing views do not see. It stands in
+`signoff/pending`.
 
 The RTL is **frozen** (see the specification, RTL freeze). A later RTL change
 needs a reason from a report, a review or a failing test, and the one made since
@@ -32,45 +31,45 @@ the partition and 464.16 x 242.16 um for the top (1.92:1, 112,401 um2).
 
 ## Targets and results
 
-Every figure comes from run F5, one `make signoff` from a clean checkout of
-commit 4115683 with an empty build folder (`runs/closure.rst`), unless another
+Every figure comes from run F8, one `make signoff` from a clean checkout of
+commit 54d14c8 with an empty build folder (`runs/closure.rst`), unless another
 run is named. Timing is sign-off's, with extracted parasitics and 5% OCV.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Setup at SS, 5% OCV, core clock 1.203 ns | WNS >= 0 | partition +27.1 ps; top +5.4 ps | F6, F7 |
-| Hold at SS and FF | >= 0 | partition +7.9 ps; top +6.2 ps, `func` and `shift` | F6, F7 |
-| Shift mode at 100 MHz | setup and hold met | partition met (setup +4,465 ps); top setup +3,614 ps, hold as above | F5 |
-| Fabric clock 2.5 ns, AHB in and out 1.25 ns | met | met | F5 |
-| Clock slew at TT | at most 60 ps | partition 42.3 ps, top 25.1 ps | F5 |
-| Symbols per polarization per cycle | 4 | 4.000 | bench `workload`, RTL and F5 netlists |
-| Sample in to symbol out | at most 11 cycles | 10 | bench `workload`, RTL and F5 netlists |
-| CMA adaptation loop | at most 12 cycles | 11 to the last part in all eight partitions (9 and 10 for parts 0 and 1) | bench `workload`, RTL and F5 netlists |
-| SLVT instances | 0 | 0 in both final netlists and GDS | `scripts/count_vt.py`, F5 |
-| RVT share of cells | at least 30% | partition 81.7%, top 69.9% of the final netlists (79.5% of the whole GDS) | `scripts/count_vt.py`, F5 |
-| Static IR drop | 0.5% partition, 2.0% top | partition 0.20%, top 0.92% | F5 |
-| Power at the workload (TT) | reported | partition 13.23 mW, whole slice 120.4 mW (SRAM from its typical model, an estimate) | F5 |
-| DRC, LVS | clean | 0 violations, LVS passes, at both levels | F5 |
-| Die area | 8,820 um2 partition, 112,401 um2 top | 8,820 um2 (98 x 90 um), 112,401 um2 (464.16 x 242.16 um) | F5 |
-| Partition utilization | 54% at RTL freeze | 57.3% routed | F5 |
-| Spine routing (review R1) | no overflow | 0 at global route | F5 |
-| Cells | about 214,000 | 243,038 placed (8 x 24,707 + 45,382) | F5 |
-| Top's own cells | 42,000 at synthesis | 37,551 logic cells | sign-off `size`, F5 |
-| Scan chains | every chain flushed | 4 in the partition and 45 through the whole top, all passing | `make scan-partition`, `scan-slice`, F5 |
-| Flat timing across both levels | setup and hold met | **missed**: setup -20.6 ps at SS into `u_part_x2/tap_q[238]`, driven at 386 ps of slew; hold met (+3.1 ps at FF) | `scripts/flat_timing.tcl`, F7 |
+| Setup at SS, 5% OCV, core clock 1.203 ns | WNS >= 0 | partition +27.5 ps; top +7.1 ps | F8 |
+| Hold at SS and FF | >= 0 | partition +6.4 ps; top +9.7 ps, `func` and `shift` | F8 |
+| Shift mode at 100 MHz | setup and hold met | partition met (setup +4,474.5 ps); top setup +3,533.3 ps, hold as above | F8 |
+| Fabric clock 2.5 ns, AHB in and out 1.25 ns | met | met | F8 |
+| Clock slew at TT | at most 60 ps | partition 42.4 ps, top 36.6 ps at its register clock pins; the partitions' clock pins are not judged (up to 191 ps at SS, see Open) | F8 |
+| Symbols per polarization per cycle | 4 | 4.000 | bench `workload`, RTL, F5 and F8 netlists |
+| Sample in to symbol out | at most 11 cycles | 10 | bench `workload`, RTL, F5 and F8 netlists |
+| CMA adaptation loop | at most 12 cycles | 11 to the last part in all eight partitions (9 and 10 for parts 0 and 1) | bench `workload`, RTL, F5 and F8 netlists |
+| SLVT instances | 0 | 0 in both final netlists and GDS | `scripts/count_vt.py`, F8 |
+| RVT share of cells | at least 30% | partition 81.8%, top 73.6% of the final netlists (80.1% of the whole GDS) | `scripts/count_vt.py`, F8 |
+| Static IR drop | 0.5% partition, 2.0% top | partition 0.18%, top 0.92% | F8 |
+| Power at the workload (TT) | reported | partition 13.24 mW, whole slice 121.0 mW (SRAM from its typical model, an estimate) | F8 |
+| DRC, LVS | clean | 0 violations, LVS passes, at both levels | F8 |
+| Die area | 8,820 um2 partition, 112,401 um2 top | 8,820 um2 (98 x 90 um), 112,401 um2 (464.16 x 242.16 um) | F8 |
+| Partition utilization | 54% at RTL freeze | 57.5% routed | F8 |
+| Spine routing (review R1) | no overflow | 0 at global route | F8 |
+| Cells | about 214,000 | 251,400 placed (8 x 24,922 + 52,024, of which 4,312 are the top's partition input buffers) | F8 |
+| Top's own cells | 42,000 at synthesis | 37,551 logic cells | sign-off `size`, F8 |
+| Scan chains | every chain flushed | 4 in the partition and 45 through the whole top, all passing | `make scan-partition`, `scan-slice`, F8 |
+| Flat timing across both levels | setup and hold met | **missed**: `func` setup -4.5 ps at SS (TNS -13.4 ps) into `u_part_x0/tap_q[31]`, `func` hold -0.2 ps at FF inside `u_part_y1`; `shift` met at SS and FF | `scripts/flat_timing.tcl`, F8 |
 
 ## Threshold voltages
 
 `scripts/count_vt.py` counts every standard cell by Vt, with tap, fill and decap
 cells apart, in each level's final netlist and GDS. The RVT share is taken over
-the standard cells alone, against the floor of 30%. Run F5:
+the standard cells alone, against the floor of 30%. Run F8:
 
 | Level and source | RVT | LVT | SLVT | Standard cells | RVT share | Tap | Fill | Decap |
 |---|---|---|---|---|---|---|---|---|
-| `wleq_partition` final netlist | 20,189 | 4,518 | 0 | 24,707 | 81.7% | not written | not written | not written |
-| `wleq_partition` GDS | 20,189 | 4,518 | 0 | 24,707 | 81.7% | 1,141 | 13,070 | 15,673 |
-| `wleq_slice` final netlist (own cells) | 31,704 | 13,678 | 0 | 45,382 | 69.9% | not written | not written | not written |
-| `wleq_slice` GDS (own cells and eight partitions) | 193,216 | 49,822 | 0 | 243,038 | 79.5% | 18,238 | 135,921 | 236,786 |
+| `wleq_partition` final netlist | 20,384 | 4,538 | 0 | 24,922 | 81.8% | not written | not written | not written |
+| `wleq_partition` GDS | 20,384 | 4,538 | 0 | 24,922 | 81.8% | 1,141 | 13,207 | 15,631 |
+| `wleq_slice` final netlist (own cells) | 38,295 | 13,729 | 0 | 52,024 | 73.6% | not written | not written | not written |
+| `wleq_slice` GDS (own cells and eight partitions) | 201,367 | 50,033 | 0 | 251,400 | 80.1% | 18,238 | 138,060 | 233,617 |
 
 The flow writes its netlists without physical cells, so only the GDS counts
 them. The slice's GDS holds its own cells and eight times the partition's.
@@ -89,7 +88,7 @@ starts and from all ones. Every start gave the same figures.
 | CMA loop to the last part in all eight partitions | 11 cycles | 11 cycles | 11 cycles |
 
 All three columns are from run F5 (`signoff run` at both levels, bench and
-gatesim checks). The figures were also taken on F3's netlists with all nine
+gatesim checks); run F8's sign-off gave the same figures at both levels. The figures were also taken on F3's netlists with all nine
 netlists joined, which sign-off does not do, and were the same (4.000, 10, 11).
 
 ## Closed and open
@@ -100,28 +99,28 @@ its twelve test cases; the RTL of both levels, frozen; the testbench, which
 passes every run against the model with AHB protocol checks; coverage and
 mutants at both levels, in CI; the four-state reset run; the scan shift
 simulation of both levels; the flow from RTL to GDS at both levels with its ECO
-stage; the partition's sign-off; and at the top every class that F3 missed
-(setup, `func` hold, clock slew, slew, port buffers at the AHB ports, IR drop).
+stage; the sign-off of both levels (F8); and at the top every class that F3 missed
+(setup, `func` hold, clock slew, slew, port buffers at the AHB ports, IR drop),
+with the `scan_out` slew pins of F6 and F7, and its figures in `runs/signoff.csv`.
 The partition's hold cells are explained and cut from 2,836 to about 1,000
 (`runs/hold-buffers.rst`).
 
 Open, each in `signoff/pending`:
 
-* Slew at the top (F6 and F7 sign-off): four internal inverters on the
-  `scan_out[35]`, `[36]` and `[39]` port nets. Since F6 every port buffer stands
-  at its pin and its net is kept from repair, so that no hold cell comes between
-  a port and its buffer; where the chain's last flop also feeds its own logic,
-  that kept net carries the long wire back to the inverter. Next: the output
-  port's buffer takes the port alone.
-* The top's figures in `runs/signoff.csv`, which wait for its first passing run.
-* Flat timing (F7): setup -20.6 ps at SS (F6: -20.8 ps into `u_part_x2/tap_q[238]`). The
-  partition's Liberty view is scalar, taken at an ideal input slew, and its pins
-  carry no slew limit, so the top drives 2,411 of the 4,312 partition inputs at
-  over 300 ps and the partition's port buffers take up to 100 ps more than the
-  view says. Hold meets in both modes. Trial B1 gives each partition input a
-  buffer of the top's own at its pin (`place(block_input_buffer)`, off by
-  default): global route without overflow, +0.1 ps, 70.3% utilization, no
-  partition input over 50 ps. It has not been routed or signed off.
+* Flat timing (F8): `func` setup -4.5 ps at SS (TNS -13.4 ps, 4 endpoints)
+  from the top's tap accumulators into `u_part_x0/tap_q[31]`, where the top's
+  sign-off reads +7.3 ps through the partition's view; and `func` hold -0.2 ps
+  at FF inside `u_part_y1`, on a scan hop from the free register tree to the
+  history clock gate's branch, where the partition alone passes with +6.4 ps.
+  The partition input buffers (on since F8) took setup from -20.6 ps (F7) and
+  sharpened every partition input. What is left comes from the partition's
+  clock: the top's clock leaves drive the partitions' clock pins over long
+  wires, at 29 to 191 ps of slew at SS (`u_part_y1` the worst), while the
+  partition's views and its own sign-off take an ideal edge there, and
+  sign-off's clock slew check judges the top's register pins alone. Next: a
+  clock buffer of the top's own at each partition clock pin, the pin's slew in
+  the partition's constraints, and hold margin for the 4 to 6 ps that a block
+  loses when read flat. This needs a whole run of both levels.
 
 Survivors of the mutant runs are argued equivalent in `runs/full-pass.rst`.
 
