@@ -570,7 +570,13 @@ four pins over the slew limit on ``scan_out`` port nets, and flat setup at
 -20.8 ps; the partition again passes (+27.1 ps setup, +7.9 ps hold). The
 figures in this section are F5's; the README and the closure record carry F6's
 and F7's. In F7 the slice passes every sign-off check but those four slew pins
-(setup +5.4 ps, hold +6.2 ps), and flat setup misses by 20.6 ps.
+(setup +5.4 ps, hold +6.2 ps), and flat setup misses by 20.6 ps. Run F8
+(commit 54d14c8, with the top's figures recorded in 26139d7) gives SIGNOFF PASS
+at both levels: each output port's buffer now drives its port alone, and the top
+buffers each partition input at its pin. Flat timing still misses, by 4.5 ps of
+setup at SS and 0.2 ps of hold at FF in ``func`` mode, where the top drives the
+partitions' clock pins at up to 191 ps of slew (README, Open; ``runs/closure.rst``,
+Run F8).
 
 The partition passes its sign-off. F5's own run failed only the record, since
 its wire length (121,830 um) had moved further from run F4's recorded figure

@@ -730,6 +730,30 @@ passed, no SLVT cell is used (RVT 81.8% in the partition, 73.6% of the top's
 own cells, 80.1% of the whole GDS), the floorplan checks, the hand-off and its
 tests passed, and the pictures were drawn from F8.
 
+Run F8, sign-off steps on 26139d7
+---------------------------------
+
+Commit 26139d7 adds the top's row to ``runs/signoff.csv`` and takes the slew
+and record rows off the pending list; it changes no input of any stage. In
+F8's folder, ``make signoff`` at 26139d7 (18:51 to 19:36 UTC, 10 threads)
+found every stage up to date by content and ran only the sign-off steps and
+the project's scripts::
+
+    SIGNOFF PASS wleq_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS wleq_slice: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    failed: flat_func_SS
+    failed: flat_func_FF
+    signoff: 18 passed, 2 failed
+
+Both levels are signed off by the sign-off command, with the top's recorded
+figures compared. The two flat timing steps fail with the figures above, and
+every other step passed: the scan shift simulation at both levels (4 and 45
+chains), the four-state reset run, flat ``shift`` timing at SS and FF, the Vt
+counts, the floorplan checks, the hand-off and its tests, and the pictures. The
+layouts were built from a clean checkout of 54d14c8; no single ``make signoff``
+from an empty build folder has yet run with the top's record in place.
+
 Trial B1
 --------
 

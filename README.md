@@ -18,7 +18,9 @@ from a clean checkout of commit 54d14c8 with an empty build folder, gave
 `wleq_slice` passed every check; its verdict was FAIL only because the pending
 row for the slew pins it had just fixed still stood. With that row removed,
 `signoff run --record` on F8's layout gave **SIGNOFF PASS wleq_slice** (29
-checks): setup +7.1 ps, hold +9.7 ps. Flat timing (`scripts/flat_timing.tcl`)
+checks): setup +7.1 ps, hold +9.7 ps. `make signoff` at the commit that holds
+that record (26139d7), run in F8's build folder where every stage was up to
+date, gave SIGNOFF PASS at both levels. Flat timing (`scripts/flat_timing.tcl`)
 misses by 4.5 ps of setup at SS and 0.2 ps of hold at FF, both in `func` mode,
 where the partition's clock arrives through the top's tree at a slew that the
 partition's own sign-off and timing views do not see. It stands in
