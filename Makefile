@@ -46,7 +46,7 @@ $(BUILD)/platform/stamp: FORCE
 $(BUILD)/platform/platform.tcl: $(BUILD)/platform/stamp
 	tclsh scripts/setup_platform.tcl $(BUILD)/platform
 
-common_tcl := flow/common/config.tcl flow/common/open.tcl
+common_tcl := flow/common/config.tcl flow/common/open.tcl flow/common/checks.tcl
 eco_scripts := flow/common/extract.tcl flow/common/eco.tcl flow/common/eco_route.tcl flow/common/eco_common.tcl scripts/eco.sh
 
 # Stage rules for one level: $(1) is partition or slice
@@ -72,21 +72,21 @@ $$($(1)_dir)/synth.v: $$($(1)_dir)/synth.stamp
 	@grep -A3 "Chip area" $$($(1)_dir)/reports/synth_stat.txt | head -4 || true
 
 $$($(1)_dir)/floorplan.stamp: FORCE $$($(1)_dir)/synth.v $$($(1)_views)
-	$$(call stamp,$$($(1)_dir)/synth.v $$($(1)_dir)/synchronizers.txt $$($(1)_sdc) $(common_tcl) flow/common/floorplan.tcl flow/common/scan_swap.tcl flow/common/checks.tcl flow/$$($(1))/floorplan.tcl $$($(1)_settings) $$($(1)_views),$$(FLOW_OVERRIDES))
+	$$(call stamp,$$($(1)_dir)/synth.v $$($(1)_dir)/synchronizers.txt $$($(1)_sdc) $(common_tcl) flow/common/floorplan.tcl flow/common/scan_swap.tcl flow/$$($(1))/floorplan.tcl $$($(1)_settings) $$($(1)_views),$$(FLOW_OVERRIDES))
 
 $$($(1)_dir)/floorplan.odb: $$($(1)_dir)/floorplan.stamp
 	LEVEL=$$($(1)) OUT=$$($(1)_dir) $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/common/floorplan.tcl > $$($(1)_dir)/logs/floorplan.log 2>&1 \
 	  || { tail -30 $$($(1)_dir)/logs/floorplan.log; exit 1; }
 
 $$($(1)_dir)/pdn.stamp: FORCE $$($(1)_dir)/floorplan.odb
-	$$(call stamp,$$($(1)_dir)/floorplan.odb $(common_tcl) flow/common/pdn.tcl flow/common/checks.tcl flow/$$($(1))/pdn.tcl $$($(1)_settings),$$(FLOW_OVERRIDES))
+	$$(call stamp,$$($(1)_dir)/floorplan.odb $(common_tcl) flow/common/pdn.tcl flow/$$($(1))/pdn.tcl $$($(1)_settings),$$(FLOW_OVERRIDES))
 
 $$($(1)_dir)/pdn.odb: $$($(1)_dir)/pdn.stamp
 	LEVEL=$$($(1)) OUT=$$($(1)_dir) $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/common/pdn.tcl > $$($(1)_dir)/logs/pdn.log 2>&1 \
 	  || { tail -30 $$($(1)_dir)/logs/pdn.log; exit 1; }
 
 $$($(1)_dir)/place.stamp: FORCE $$($(1)_dir)/pdn.odb
-	$$(call stamp,$$($(1)_dir)/pdn.odb $$($(1)_sdc) $(common_tcl) flow/common/place.tcl flow/common/scan_stitch.tcl flow/common/checks.tcl flow/$$($(1))/floorplan.tcl $$($(1)_settings),$$(FLOW_OVERRIDES))
+	$$(call stamp,$$($(1)_dir)/pdn.odb $$($(1)_sdc) $(common_tcl) flow/common/place.tcl flow/common/scan_stitch.tcl flow/$$($(1))/floorplan.tcl $$($(1)_settings),$$(FLOW_OVERRIDES))
 
 $$($(1)_dir)/place.odb: $$($(1)_dir)/place.stamp
 	LEVEL=$$($(1)) OUT=$$($(1)_dir) $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/common/place.tcl > $$($(1)_dir)/logs/place.log 2>&1 \
@@ -118,7 +118,7 @@ $$($(1)_dir)/eco.odb: $$($(1)_dir)/eco.stamp
 	@cat $$($(1)_dir)/reports/eco_summary.txt
 
 $$($(1)_dir)/final.stamp: FORCE $$($(1)_dir)/eco.odb
-	$$(call stamp,$$($(1)_dir)/eco.odb $$($(1)_sdc) $(common_tcl) flow/common/final.tcl flow/common/checks.tcl $$($(1)_settings),$$(FLOW_OVERRIDES))
+	$$(call stamp,$$($(1)_dir)/eco.odb $$($(1)_sdc) $(common_tcl) flow/common/final.tcl $$($(1)_settings),$$(FLOW_OVERRIDES))
 
 $$($(1)_dir)/final.odb: $$($(1)_dir)/final.stamp
 	LEVEL=$$($(1)) OUT=$$($(1)_dir) $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/common/final.tcl > $$($(1)_dir)/logs/final.log 2>&1 \
@@ -204,7 +204,8 @@ test-checks: $(partition_dir)/place.odb
 	@$(call expect_failure,$(MAKE) -s check-partition CHECK_OVERRIDES='check(pin_edges) {* north}',floorplan,is on the south edge, not north)
 	@$(call expect_failure,LEVEL=$(partition) OUT=$(partition_dir) $(OPENROAD) -exit -no_init tests/cases/vt_clock_reach.tcl,clock_reach,clock nets with sinks beyond)
 	@$(call expect_failure,LEVEL=$(partition) OUT=$(partition_dir) $(OPENROAD) -exit -no_init tests/cases/vt_port_buffer.tcl,port_buffer,port nets with other cells)
-	@echo "test-checks: 8 passed, 0 failed"
+	@$(call expect_failure,LEVEL=$(partition) OUT=$(partition_dir) $(OPENROAD) -exit -no_init tests/cases/vt_block_clock.tcl,block_clock,block clock pins over 5 ps)
+	@echo "test-checks: 9 passed, 0 failed"
 
 # Hand-off of both levels to the chip team: views, layouts, netlists, parasitics, constraints and Vt counts,
 # with the checks that the views are the top's and that the top GDS holds its partitions

@@ -6,6 +6,13 @@ create_clock -name core_clk -period 1203 [get_ports core_clk]
 create_clock -name fabric_clk -period 2500 [get_ports fabric_clk]
 set_clock_uncertainty -setup 36 [get_clocks {core_clk fabric_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {core_clk fabric_clk}]
+# The partitions' timing views hold no on-chip variation inside the block: write_timing_model takes the setup and hold
+# arcs at nominal delay, while the top's derates reach only the views' clock-to-output arcs. At SS, 5% of a
+# partition input's internal data path and clock latency, the most a view leaves out, is up to 25 ps for setup and
+# 22 ps for hold (run F8: tap_data[31] of u_part_x0 read 11.8 ps worse flat than through its view). Those margins
+# stand on the partitions' clock pins, where the views' checks take their clock.
+set_clock_uncertainty -setup 61 [get_pins u_part_*/core_clk]
+set_clock_uncertainty -hold 30 [get_pins u_part_*/core_clk]
 
 # Scan and test inputs are held low in functional mode, so the scan muxes and reset bypasses are not timed here.
 set_case_analysis 0 [get_ports scan_en]

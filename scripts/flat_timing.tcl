@@ -44,6 +44,9 @@ set_cmd_units -time ns -capacitance fF -resistance kohm
 read_sdc $effective
 set_cmd_units -time ps -capacitance fF -resistance kohm
 set_propagated_clock [all_clocks]
+# The margin that the top's constraints put on the partitions' clock pins stands for the variation that the views
+# leave out; read flat, the partitions' own cells carry it, so it comes off here.
+unset_clock_uncertainty -setup -hold [get_pins u_part_*/core_clk]
 # The partition's own derate for its typical-only SRAM, which the top's constraints do not name
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]

@@ -129,3 +129,37 @@ proc check_port_buffers {} {
     if {[llength $faults]} { error "[llength $faults] port nets with other cells than one buffer" }
     puts "ports: each on one buffer"
 }
+
+# Each hardened block's clock pin driven by a buffer of its own, with an edge no slower than the block's constraints
+# assume (set_input_transition on its clock port), at every loaded corner. Neither the block's timing view, which
+# is scalar, nor sign-off's clock slew check, which judges register clock pins, sees this edge (run F8: 191 ps).
+proc check_block_clock_slew {limit} {
+    set block [ord::get_db_block]
+    set faults {}
+    set worst 0
+    set pins 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $::design(blocks)} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[[$iterm getMTerm] getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+            set name [$inst getName]/[[$iterm getMTerm] getName]
+            incr pins
+            set loads [llength [$net getBTerms]]
+            foreach load [$net getITerms] { if {[$load isInputSignal]} { incr loads } }
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] || $loads != 1} {
+                lappend faults "$name is not driven alone by a buffer ($loads loads)"
+                continue
+            }
+            set pin [get_pins $name]
+            set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+            if {$slew > $worst} { set worst $slew }
+            if {$slew > $limit} { lappend faults [format "%s at %.1f ps" $name $slew] }
+        }
+    }
+    foreach fault [lrange $faults 0 19] { puts "ERROR block clock: $fault" }
+    if {!$pins} { error "block clocks: no clock pin of a block ($::design(blocks)) found" }
+    if {[llength $faults]} { error "[llength $faults] block clock pins over $limit ps or shared" }
+    puts [format "block clocks: %d pins, each on a buffer of its own, worst slew %.1f ps (limit %s)" $pins $worst $limit]
+}

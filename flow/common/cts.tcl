@@ -71,6 +71,8 @@ foreach iterm $held_clock_pins {
     $iterm connect $best
     puts "clock: [[$iterm getInst] getName]/clk on [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um from its buffer"
 }
+# A buffer of its own beside each hardened block's clock pin (flow/common/open.tcl, buffer_block_clocks)
+if {[info exists cts(block_clock_buffer)]} { buffer_block_clocks $cts(block_clock_buffer) }
 set_propagated_clock [all_clocks]
 
 # Registers left beyond reach of their leaf driver get a buffer of their own beside them
@@ -133,6 +135,7 @@ report_checks -path_delay min -corner FF -group_path_count 10 -digits 1 > $out/r
 report_checks -path_delay min -corner SS -group_path_count 10 -digits 1 > $out/reports/cts_hold_SS.txt
 report_clock_skew > $out/reports/cts_skew.txt
 report_clock_latency -include_internal_latency > $out/reports/cts_latency.txt
+if {[info exists check(block_clock_slew)]} { check_block_clock_slew $check(block_clock_slew) }
 set summary [open $out/reports/cts_summary.txt w]
 puts $summary "wns [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
 puts $summary "tns [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]"

@@ -215,3 +215,33 @@ proc buffer_block_inputs {buffer} {
     }
     puts "blocks: $count inputs buffered at their pins"
 }
+
+# Clock buffers at the hardened blocks' clock pins
+# The tree builder hung the blocks on leaves that each drove two blocks up to 120 um apart, and the blocks' clock
+# pins saw 29 to 191 ps of slew at SS (run F8), where each block's constraints give 30 ps. The edge inside the
+# block then differed from the one its view and its own sign-off had timed, and flat timing missed by 4.5 ps of
+# setup and 0.2 ps of hold. Once the tree is built, each block clock pin gets a buffer of its own beside it, ahead
+# of timing repair, and check_block_clock_slew holds the edge after each later stage.
+proc buffer_block_clocks {buffer} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $::design(blocks)} continue
+        set name [$inst getName]
+        foreach iterm [$inst getITerms] {
+            set mterm [$iterm getMTerm]
+            set net [$iterm getNet]
+            if {[$mterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} { error "buffer_block_clocks: $name/[$mterm getName] has no pin shape" }
+            set inserted [insert_buffer -net [$net getName] -load_pins [get_pins $name/[$mterm getName]] \
+                -buffer_cell $buffer -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                -buffer_name block_clock_buffer_$count -net_name block_clock_net_$count]
+            [[[sta::sta_to_db_inst $inserted] findITerm Y] getNet] setSigType CLOCK
+            incr count
+        }
+    }
+    puts "blocks: $count clock pins buffered"
+    return $count
+}

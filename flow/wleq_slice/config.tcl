@@ -41,6 +41,11 @@ set place(pins_after_scan) 1
 # B1 took it to global route with no overflow, +0.1 ps of setup and no partition input over 50 ps of slew.
 set place(block_input_buffer) BUFx2_ASAP7_75t_R
 
+# Clock tree: a buffer beside each partition's clock pin once the tree is built, and the edge there held to the
+# partition's constraints (set_input_transition 30 on core_clk) after the tree and at the final stage
+set cts(block_clock_buffer) BUFx8_ASAP7_75t_L
+set check(block_clock_slew) 30
+
 # Floorplan and scan targets held by scripts/check_floorplan.tcl
 set check(pin_edges) {win_* west sym_* east err_* east * south}
 set check(partition_orient) {north R0 south MX}
