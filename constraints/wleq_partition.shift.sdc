@@ -20,22 +20,16 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 
 # Port drivers and loads
-# The timing views are written without drivers, because write_timing_model counts the clock port's driver into every arc.
+# The timing views are written without drivers, because write_timing_model counts the clock port's driver into every
+# arc. They take every input at a 30 ps edge instead, since they are scalar: the top drives each partition input,
+# the clock among them, through a buffer of its own beside the pin (31.5 ps at SS into tap_data[31] of u_part_x0 in
+# run F8, where an ideal edge had read the port buffer 11 ps fast), and its flow holds the clock pins to 30 ps.
+# Sign-off wants a driving cell on every input, the clock's too (run F9 failed its sdc check without one on core_clk).
 if {![info exists ::timing_view]} {
-    set driven {}
-    foreach port [all_inputs] {
-        if {[get_name $port] ne "core_clk"} { lappend driven $port }
-    }
-    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $driven
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 } else {
-    # The views take each data input at the edge that the top's buffer beside the pin gives it (31.5 ps at SS into
-    # tap_data[31] of u_part_x0 in run F8), where an ideal edge had read the port buffers 11 ps fast
     set_input_transition 30 [all_inputs]
 }
-# The clock pin's edge, in this block's own timing and in its views alike: the top drives each block's clock pin
-# through a buffer of its own beside it and holds it to this slew at every corner (the top's flow checks it). The
-# top's tree had left up to 191 ps there, which the scalar views did not see (run F8).
-set_input_transition 30 [get_ports core_clk]
 set_load 5 [all_outputs]
 
 # Tester ports at half the period
