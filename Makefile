@@ -205,7 +205,8 @@ test-checks: $(partition_dir)/place.odb
 	@$(call expect_failure,LEVEL=$(partition) OUT=$(partition_dir) $(OPENROAD) -exit -no_init tests/cases/vt_clock_reach.tcl,clock_reach,clock nets with sinks beyond)
 	@$(call expect_failure,LEVEL=$(partition) OUT=$(partition_dir) $(OPENROAD) -exit -no_init tests/cases/vt_port_buffer.tcl,port_buffer,port nets with other cells)
 	@$(call expect_failure,LEVEL=$(partition) OUT=$(partition_dir) $(OPENROAD) -exit -no_init tests/cases/vt_block_clock.tcl,block_clock,block clock pins over 5 ps)
-	@echo "test-checks: 9 passed, 0 failed"
+	@$(call expect_failure,LEVEL=$(partition) OUT=$(partition_dir) $(OPENROAD) -exit -no_init tests/cases/vt_clock_slew.tcl,clock_slew,register clock pins over)
+	@echo "test-checks: 10 passed, 0 failed"
 
 # Hand-off of both levels to the chip team: views, layouts, netlists, parasitics, constraints and Vt counts,
 # with the checks that the views are the top's and that the top GDS holds its partitions

@@ -397,6 +397,25 @@ The partition's own budgets, for a team that reads its views, are 650 ps on ever
 input and output in func and 5,000 ps in shift, against the mean arrival of its
 ``core_clk``.
 
+The partition times its ``core_clk`` pin with a 30 ps input transition, and its
+views take every input at a 30 ps edge, since the views are scalar and carry no
+slew dependence. A chip that places the partition must drive its clock pin at
+30 ps or less at every corner: the slice gives each partition clock pin a buffer
+of its own beside it once its tree is built, and its flow stops after the tree and
+at the final stage if any of the eight pins is slower or shares its net. The
+data inputs get a buffer beside each pin in the same way (31.5 ps at SS into
+``tap_data[31]`` of ``u_part_x0`` in run F8), but no check holds their edge to
+30 ps.
+
+The views' setup and hold arcs are written at nominal delay: ``write_timing_model``
+takes the partition's internal paths without its on-chip variation, while the
+level above derates only the views' clock-to-output arcs. 5% of an input's
+internal data path and clock latency at SS is up to 25 ps of setup and 22 ps of
+hold, and the slice's constraints put these margins, over the 36 ps and 8 ps of
+clock uncertainty, on the partitions' clock pins, where the views' checks take
+their clock (61 ps setup and 30 ps hold). The flat timing check takes them off
+again, since it reads the partitions' own cells with their derates.
+
 DFT
 ---
 
@@ -458,7 +477,7 @@ signoff`` ends by running it.
    * - ``wleq_partition_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - OpenROAD ``write_timing_model``, one corner a session, on the routed
        database with the flow's extraction, func constraints without input
-       drivers
+       drivers and with every input at a 30 ps edge
      - SS, TT, FF
    * - ``wleq_partition.gds``, ``wleq_slice.gds``
      - the kit's ``def2stream`` in KLayout, from the routed DEF and the cell

@@ -163,3 +163,23 @@ proc check_block_clock_slew {limit} {
     if {[llength $faults]} { error "[llength $faults] block clock pins over $limit ps or shared" }
     puts [format "block clocks: %d pins, each on a buffer of its own, worst slew %.1f ps (limit %s)" $pins $worst $limit]
 }
+
+# Every register clock pin within a slew limit at the slowest loaded corner, on the extracted parasitics
+# Sign-off judges clock slew at TT (60 ps); the flow loads SS and FF, where SS reads about 1.2 times TT (run F9:
+# 101.8 ps at SS for 85.7 ps at TT at u_core_regs.u_request_sync.stable, on a leaf that spanned two sinks 78 and 62 um
+# away on either side). The SRAM's clock pin counts as a register here.
+proc check_clock_slew {limit} {
+    set faults {}
+    set worst 0
+    set pins 0
+    foreach pin [all_registers -clock_pins] {
+        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        incr pins
+        if {$slew > $worst} { set worst $slew }
+        if {$slew > $limit} { lappend faults [format "%s at %.1f ps" [get_full_name $pin] $slew] }
+    }
+    if {!$pins} { error "clock slew: no register clock pin found" }
+    foreach fault [lrange $faults 0 19] { puts "ERROR clock slew: $fault" }
+    if {[llength $faults]} { error "[llength $faults] register clock pins over $limit ps" }
+    puts [format "clock slew: %d register clock pins, worst %.1f ps (limit %s)" $pins $worst $limit]
+}

@@ -34,6 +34,8 @@ set route(fillers) {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R
 
 # Clock tree: farthest register clock pin from the driver of its net, in um
 set cts(reach) 80
+# Register clock pin slew at SS on the final parasitics, for sign-off's 60 ps at TT (flow/common/checks.tcl)
+set check(clock_slew) 70
 
 # Legalization reach in um, x and y
 set place(max_displacement) {100 100}

@@ -22,6 +22,7 @@ write_spef $out/final.spef
 read_spef -corner SS $out/final.spef
 read_spef -corner FF $out/final.spef
 if {[info exists check(block_clock_slew)]} { check_block_clock_slew $check(block_clock_slew) }
+check_clock_slew $check(clock_slew)
 
 report_checks -path_delay max -corner SS -group_path_count 10 -digits 1 > $out/reports/final_setup.txt
 report_checks -path_delay min -corner FF -group_path_count 10 -digits 1 > $out/reports/final_hold_FF.txt

@@ -41,6 +41,10 @@ set place(pins_after_scan) 1
 # B1 took it to global route with no overflow, +0.1 ps of setup and no partition input over 50 ps of slew.
 set place(block_input_buffer) BUFx2_ASAP7_75t_R
 
+# Clock tree reach: a leaf of run F9 served two registers 78 and 62 um away on either side of its buffer and gave
+# one of them 85.7 ps of slew at TT (sign-off's limit is 60). At 60 um, two leaf nets of F9's tree get split.
+set cts(reach) 60
+
 # Clock tree: a buffer beside each partition's clock pin once the tree is built, and the edge there held to the
 # partition's constraints (set_input_transition 30 on core_clk) after the tree and at the final stage
 set cts(block_clock_buffer) BUFx8_ASAP7_75t_L
