@@ -8,9 +8,10 @@ set_clock_uncertainty -setup 36 [get_clocks {core_clk fabric_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {core_clk fabric_clk}]
 # The partitions' timing views hold no on-chip variation inside the block: write_timing_model takes the setup and hold
 # arcs at nominal delay, while the top's derates reach only the views' clock-to-output arcs. At SS, 5% of a
-# partition input's internal data path and clock latency, the most a view leaves out, is up to 25 ps for setup and
-# 22 ps for hold (run F8: tap_data[31] of u_part_x0 read 11.8 ps worse flat than through its view). Those margins
-# stand on the partitions' clock pins, where the views' checks take their clock.
+# partition input's internal data path and clock latency, what a view leaves out, is up to 25 ps for setup behind
+# the tap inputs (32 ps behind win_valid, whose top path has slack to spare) and 22 ps for hold (run F8: tap_data[31]
+# of u_part_x0 read 11.8 ps worse flat than through its view). Those margins stand on the partitions' clock pins,
+# where the views' checks take their clock; flat timing judges every path without them.
 set_clock_uncertainty -setup 61 [get_pins u_part_*/core_clk]
 set_clock_uncertainty -hold 30 [get_pins u_part_*/core_clk]
 

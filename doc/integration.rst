@@ -397,9 +397,10 @@ The partition's own budgets, for a team that reads its views, are 650 ps on ever
 input and output in func and 5,000 ps in shift, against the mean arrival of its
 ``core_clk``.
 
-The partition times its ``core_clk`` pin with a 30 ps input transition, and its
-views take every input at a 30 ps edge, since the views are scalar and carry no
-slew dependence. A chip that places the partition must drive its clock pin at
+The partition's own flow and sign-off drive every input, ``core_clk`` among them,
+from a BUFx4 (sign-off wants a driving cell on each). Its views are written
+without drivers and take every input at a 30 ps edge, since the views are scalar
+and carry no slew dependence. A chip that places the partition must drive its clock pin at
 30 ps or less at every corner: the slice gives each partition clock pin a buffer
 of its own beside it once its tree is built, and its flow stops after the tree and
 at the final stage if any of the eight pins is slower or shares its net. The
@@ -410,8 +411,11 @@ data inputs get a buffer beside each pin in the same way (31.5 ps at SS into
 The views' setup and hold arcs are written at nominal delay: ``write_timing_model``
 takes the partition's internal paths without its on-chip variation, while the
 level above derates only the views' clock-to-output arcs. 5% of an input's
-internal data path and clock latency at SS is up to 25 ps of setup and 22 ps of
-hold, and the slice's constraints put these margins, over the 36 ps and 8 ps of
+internal data path and clock latency at SS is up to 25 ps of setup behind the
+tap inputs (32 ps behind ``win_valid``, whose internal path is the longest and
+whose top path has slack to spare) and 22 ps of hold, estimated from the views'
+arcs and a clock latency of about 190 ps. The slice's constraints put 25 and
+22 ps, over the 36 ps and 8 ps of
 clock uncertainty, on the partitions' clock pins, where the views' checks take
 their clock (61 ps setup and 30 ps hold). The flat timing check takes them off
 again, since it reads the partitions' own cells with their derates.
@@ -595,7 +599,13 @@ at both levels: each output port's buffer now drives its port alone, and the top
 buffers each partition input at its pin. Flat timing still misses, by 4.5 ps of
 setup at SS and 0.2 ps of hold at FF in ``func`` mode, where the top drives the
 partitions' clock pins at up to 191 ps of slew (README, Open; ``runs/closure.rst``,
-Run F8).
+Run F8). Run F9 (commit 5add6df) buffers each partition clock pin and carries
+the views' missing variation as margin on those pins: flat timing is met in both
+modes at SS and FF, but its partition failed sign-off's sdc check (no driving
+cell on ``core_clk``, fixed in 2dcb2fd, after which F9's partition layout gives
+SIGNOFF PASS), and its top failed clock slew on two register pins of one wide
+leaf (85.7 ps at TT, fixed in 4a442f0). No single run has yet signed off both
+levels with flat timing met.
 
 The partition passes its sign-off. F5's own run failed only the record, since
 its wire length (121,830 um) had moved further from run F4's recorded figure

@@ -223,6 +223,36 @@ extraction, except where a sign-off run is named.
      - 0
      - 0
      - 70.3%, 52,024 placed cells, IR drop 0.92%, 121.0 mW; flat setup -4.5, flat hold -0.2 (FF)
+   * - F9
+     - 5add6df, 2dcb2fd
+     - wleq_partition
+     - GDS, clean ``make signoff``; FAIL on the sdc check alone (no driving cell on ``core_clk``), then SIGNOFF PASS on the same layout under 2dcb2fd's constraints
+     - +35.6 (sign-off), +34.1 (2dcb2fd)
+     - 0
+     - +9.0 (sign-off), +8.3 (2dcb2fd)
+     - 0
+     - 0
+     - 57.5%, 13.24 mW, wire 120,060 um
+   * - F9
+     - 5add6df
+     - wleq_slice
+     - GDS after two ECO rounds, clean ``make signoff``; FAIL on clock slew (2 pins, 85.7 ps at TT) and on the partition's verdict
+     - +4.6 (sign-off)
+     - 0
+     - +3.7 (sign-off)
+     - 0
+     - 0
+     - 70.3%, 120.84 mW, a buffer at each partition clock pin (27.3 ps at worst at SS); flat met in both modes at SS and FF (setup +2.5, hold +3.6 at FF)
+   * - S1
+     - 4a442f0
+     - wleq_slice
+     - clock tree (trial on F9's placement and partition views), reach 60 um
+     - -2.6
+     - -14.2
+     - +7.9
+     - not routed
+     - not routed
+     - 3 buffers for registers beyond reach; worst register clock slew 39.6 ps at SS on placement parasitics (F9's tree: 76.1 ps at the worst pin)
    * - B1
      - bbc3e61
      - wleq_slice
@@ -248,8 +278,8 @@ Records: synthesis and the tap count (trial-synthesis.rst), placement of both
 levels, the trial global route and the partition's trial clock tree
 (trial-placement.rst), the first full pass to GDS and sign-off
 (full-pass.rst), the partition's hold buffers (hold-buffers.rst), the top's power
-grid for static drop (ir-grid.rst), the closure of the top with trials K1 and B1
-and the clean runs F5 to F8 (closure.rst), and the ECO stage on F3's routed
+grid for static drop (ir-grid.rst), the closure of the top with trials K1, B1 and S1
+and the clean runs F5 to F9 (closure.rst), and the ECO stage on F3's routed
 top and its rounds (eco.rst).
 
 Pictures

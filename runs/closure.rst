@@ -754,6 +754,206 @@ counts, the floorplan checks, the hand-off and its tests, and the pictures. The
 layouts were built from a clean checkout of 54d14c8; no single ``make signoff``
 from an empty build folder has yet run with the top's record in place.
 
+Run F9
+------
+
+Run F9 is one ``make signoff`` from a clean checkout of commit 5add6df with an
+empty build folder (10 threads, from 21:13 UTC). It carries three fixes for
+F8's flat misses, each from a probe on F8's layouts. Flat timing met in both
+modes at SS and FF; the two levels did not sign off in this run, for two faults
+of their own that later commits fix (see Results).
+
+The first probe read F8's worst flat setup path, ``u_tap_engine_x.g_tap[3].accumulator[14]``
+into ``tap_q[31]`` of ``u_part_x0`` (through the partition's input
+``tap_data[31]``), three ways: flat, through the top's sign-off with the view,
+and in the partition alone with the constraints that its views are written
+from. From the pin to the capturing register the path holds the partition's
+port buffer, one HB4xp67 hold cell and the register; the capture clock passes
+the partition's own tree behind its tap clock gate. At SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part, ps
+     - partition alone, view constraints
+     - flat
+   * - data, pin to D (port buffer, hold cell, wire)
+     - 215.3 (41.0 + 168.9 + 5.4)
+     - 226.4 (52.0 + 6.9 + 162.2 + 5.4)
+   * - capture clock, pin to register (early)
+     - 171.2
+     - 188.5
+   * - edge at the partition's ``tap_data[31]`` and ``core_clk`` pins
+     - 0 and 0
+     - 31.5 and 93.4
+
+The view's setup arc for the pin is 67.1 ps. With the derates, the partition
+alone gives 215.3 - 171.2 + 42.2 = 86.3 ps. Without them, the data at nominal
+delay (215.3 / 1.05 = 205.0) and the early clock at nominal delay
+(171.2 / 0.95 = 180.2) give 205.0 - 180.2 + 42.2 = 67.0 ps, the view's figure.
+The hold arc (-20.8 ps) likewise equals the late clock and the early data at
+nominal delay. So ``write_timing_model`` writes the setup and hold arcs without
+the on-chip variation of the paths inside the block, while the top's derates
+reach only the view's clock-to-output arcs, which are cell delays. F8's record
+put the whole 11.8 ps between view and flat on the capture clock; it is three
+parts:
+
+* the view leaves out the partition's own variation, about 19 ps optimistic on
+  this pin;
+* the view takes an ideal edge at the data pin, 31.5 ps in flat, which makes
+  the port buffer 11 ps slower;
+* the slow clock edge at ``core_clk`` (93.4 ps, from the top's leaf buffer
+  120 um away) delays the partition's capture clock by about 17 ps, which works
+  the other way.
+
+Sharpening the clock pin alone would therefore have made flat setup worse. The
+hold miss inside ``u_part_y1`` is the clock edge alone (190.6 ps at SS, 165.4
+ps at FF, see F8).
+
+Fixes, all in 5add6df:
+
+* **Clock pins.** Once the tree is built, the top's clock tree stage gives each
+  partition clock pin a buffer of its own beside it (``buffer_block_clocks``,
+  BUFx8 LVT), ahead of timing repair, and ``check_block_clock_slew`` stops the
+  flow after the tree and at the final stage if a partition clock pin shares
+  its net or sees more slew than 30 ps at any loaded corner. A case that holds
+  a buffered pin to 5 ps is seen to fail (``tests/cases/vt_block_clock.tcl``,
+  ``make test-checks``).
+* **The partition's constraints.** ``core_clk`` is timed with a 30 ps input
+  transition in the partition's own flow and sign-off, and the views take every
+  input at a 30 ps edge (the data inputs' real edge is about that, from the
+  top's buffer beside each pin).
+* **The views' missing variation.** The top's constraints put 61 ps of setup
+  and 30 ps of hold uncertainty on the partitions' clock pins, where the views'
+  checks take their clock: the 36 and 8 ps of the clock, and 5% of the largest
+  internal data path and clock latency behind an input at SS (25 and 22 ps).
+  ``scripts/flat_timing.tcl`` takes this margin off, since flat timing reads the
+  partitions' cells with their own derates. On F8's top, the margin read -24.9
+  ps of setup with 68 ps (a first trial value, 32 ps over the clock's) and left
+hold unchanged.
+
+Results of F9
+~~~~~~~~~~~~~
+
+Partition: the flow's final stage read setup +35.6 ps and hold +9.0 ps at
+57.5% utilization, as in F8. Sign-off gave **SIGNOFF FAIL** on one check, 28
+passed::
+
+    FAIL  sdc          18 of 20 items passed, 158 s
+            fail driver/func: core_clk: no set_driving_cell for both edges, min and max
+            fail driver/shift: core_clk: no set_driving_cell for both edges, min and max
+
+5add6df had taken the driving cell off ``core_clk`` for the input transition.
+Commit 2dcb2fd gives every input its driving cell again in the partition's own
+flow and sign-off, as in F8, and keeps the 30 ps edges for the views alone,
+whose constraints are unchanged. ``signoff run`` at 2dcb2fd on F9's partition
+layout (a checkout beside F9's build folder, its own ``--out``) gave::
+
+    SIGNOFF PASS wleq_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with setup +34.1 ps and hold +8.3 ps, the record compared (17 of 17). The
+layout itself was built with 5add6df's constraints, so this is not a clean run
+of 2dcb2fd.
+
+Top, flow figures: placement -207.3 ps (a fabric path, ``haddr[6]`` to
+``u_ahb_slave.hrdata[8]``, left by the placement stage's setup repair, which
+removed one buffer and reported +37.8 ps; the next stage's repair took it back),
+clock tree -2.6 ps (TNS -14.2 ps, inside the tap engine) and hold +7.9 ps,
+global route +0.7 ps with no overflow. ``buffer_block_clocks`` put a BUFx8 at
+each of the eight partition clock pins, and ``check_block_clock_slew`` read
+22.4 ps at worst after the tree and 27.3 ps on the extracted parasitics of the
+final stage. ECO rounds::
+
+    before_1 wns -32.2 tns -119.2 setup_endpoints 22 hold -2.2 hold_endpoints 1 slew_pins 3
+    cells added 142, resized 9; nets to reroute 298 of 54986
+    after_1  wns -10.9 tns -10.9 setup_endpoints 1 hold 10.0 slew_pins 0
+    cells added 4, resized 2; nets to reroute 12 of 55128
+    after_2  wns 4.6 tns 0.0 hold 9.5 slew_pins 0
+    round 3: nothing to repair
+
+Round 1's detailed route stopped once with DRT-1231 on
+``u_tap_engine_y.g_unit[2].cluster_sum[3]``'s SE pin, as in F8, and routed clean
+on the retry. The last violator before round 2 was a path into a partition,
+``u_tap_engine_x.g_tap[2].accumulator[15]`` to ``tap_data[23]`` of
+``u_part_x2``, with the 61 ps margin in place.
+
+Top sign-off gave **SIGNOFF FAIL**, 28 passed, with setup +4.6 ps, hold
++3.7 ps, 120.84 mW, and every other check passing, the record compared (18 of
+18)::
+
+    FAIL  clocks       14 of 16 items passed, 490 s
+            fail slew/func/TT: 85.691 ps (at most 60), u_core_regs.u_request_sync.stable$_DFF_P_/CLK; 2 of 5625 pins over
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail wleq_partition: build/signoff/wleq_partition/report.json says FAIL
+
+The second follows from the partition's verdict. The first is new: the leaf
+``clknet_leaf_205_core_clk_regs`` served two registers 78 and 62 um away on
+either side of its buffer, both inside the flow's reach of 80 um, so the reach
+check passed a net with about 140 um of wire. Read on F9's final parasitics,
+the pin has 101.8 ps at SS; on F9's tree, a reach of 60 um finds this net and
+one other (7 registers at up to 62 um), and 50 um finds the same two. Commit
+4a442f0 sets the top's reach to 60 um, so that the clock tree stage splits both,
+and adds ``check_clock_slew`` to the final stage of both levels: every register
+clock pin at 70 ps or less at SS, about sign-off's 60 ps at TT (the ratio on
+this pin is 1.19). The partition's worst is its SRAM's clock pin, 67.2 ps at SS
+in F9 and 66.8 ps in F8. A case that propagates the partition's clock before any
+tree is seen to fail (``tests/cases/vt_clock_slew.tcl``).
+
+Flat timing (``scripts/flat_timing.tcl``, in F9's ``make signoff``)::
+
+    flat func SS: setup 2.5 ps (TNS 0.0), hold 13.2 ps
+    flat func FF: setup 285.9 ps (TNS 0.0), hold 3.6 ps
+    flat shift SS: setup 3478.0 ps (TNS 0.0), hold 13.2 ps
+    flat shift FF: setup 9351.4 ps (TNS 0.0), hold 10.0 ps
+
+The worst setup path runs into ``tap_q[23]`` of ``u_part_x2``, which the top's
+sign-off reads at +4.6 ps with the margin: flat and view now differ by 2.1 ps,
+against 11.8 ps in F8 the other way. The worst hold path at FF runs from
+``u_part_x2/u_gradient.grad_data[230]`` to the top's
+``g_column[0].u_pair_x.sum_data[253]``. The partitions' clock pins see 20.7 to
+28.9 ps at SS (F8: 29.4 to 190.6 ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - x0
+     - x1
+     - x2
+     - x3
+     - y0
+     - y1
+     - y2
+     - y3
+   * - clock slew at SS (ps), F9
+     - 23.9
+     - 27.7
+     - 23.6
+     - 21.2
+     - 21.3
+     - 28.9
+     - 23.7
+     - 23.0
+
+``make signoff`` ended at 00:41 UTC with ``signoff: 18 passed, 2 failed``, the
+two sign-off steps. The scan shift simulation at both levels, the four-state
+reset run, the four flat timing steps, the Vt counts, the floorplan checks, the
+hand-off and its tests, and the pictures passed. The pictures in
+``runs/images`` stay F8's, the last layout that both levels signed off.
+
+Trial S1 ran the clock tree stage of 4a442f0 alone on F9's placement and
+partition views. The reach of 60 um added three buffers for registers beyond
+it, and timing after the stage was F9's (setup -2.6 ps, TNS -14.2 ps, hold
++7.9 ps). On the stage's placement parasitics at SS, ``u_core_regs.u_request_sync.stable``
+reads 13.6 ps of clock slew (F9's tree: 76.1 ps), and ``check_clock_slew`` gives
+39.6 ps at worst over the 5,633 register clock pins. Routed figures need a whole
+run.
+
+So F9 shows the flat misses closed at their cause, and F9 is not a signed-off
+run: no single ``make signoff`` has yet given SIGNOFF PASS at both levels with
+flat timing met. The next clean run is of 4a442f0 or later, whose partition
+takes F8's own constraints back and whose top splits the two wide clock leaves.
+
 Trial B1
 --------
 

@@ -11,20 +11,24 @@ and holds an AHB-Lite register slave on its own fabric clock.
 
 ![wleq_slice after routing](runs/images/wleq_slice_final.png)
 
-The design is **not signed off as a whole**: both levels pass sign-off, and
-flat timing across them misses. Run F8 (`runs/closure.rst`), one `make signoff`
-from a clean checkout of commit 54d14c8 with an empty build folder, gave
-**SIGNOFF PASS** for `wleq_partition` (29 checks, the lock compared), and
-`wleq_slice` passed every check; its verdict was FAIL only because the pending
-row for the slew pins it had just fixed still stood. With that row removed,
-`signoff run --record` on F8's layout gave **SIGNOFF PASS wleq_slice** (29
-checks): setup +7.1 ps, hold +9.7 ps. `make signoff` at the commit that holds
-that record (26139d7), run in F8's build folder where every stage was up to
-date, gave SIGNOFF PASS at both levels. Flat timing (`scripts/flat_timing.tcl`)
-misses by 4.5 ps of setup at SS and 0.2 ps of hold at FF, both in `func` mode,
-where the partition's clock arrives through the top's tree at a slew that the
-partition's own sign-off and timing views do not see. It stands in
-`signoff/pending`.
+The design is **not signed off as a whole**: no single run has yet given
+sign-off at both levels with flat timing met. Run F8 (`runs/closure.rst`), one
+`make signoff` from a clean checkout of commit 54d14c8 with an empty build
+folder, gave **SIGNOFF PASS** for `wleq_partition` (29 checks, the lock
+compared), and `wleq_slice` passed every check; its verdict was FAIL only because
+the pending row for the slew pins it had just fixed still stood. With that row
+removed, `signoff run --record` on F8's layout gave **SIGNOFF PASS wleq_slice**
+(29 checks): setup +7.1 ps, hold +9.7 ps, and `make signoff` at 26139d7 in F8's
+folder gave SIGNOFF PASS at both levels. Flat timing (`scripts/flat_timing.tcl`)
+missed there by 4.5 ps of setup at SS and 0.2 ps of hold at FF. Run F9, a clean
+`make signoff` of 5add6df, met flat timing in both modes at SS and FF (setup
++2.5 ps, hold +3.6 ps) once the top buffered each partition clock pin and carried
+the variation that the partition's views leave out as margin on those pins. F9
+did not sign off: its partition failed sign-off's sdc check (no driving cell on
+`core_clk`; fixed in 2dcb2fd, after which F9's partition layout gives SIGNOFF
+PASS) and its top failed clock slew on two register pins of one wide leaf
+(85.7 ps at TT; fixed in 4a442f0, not yet run through a whole flow). Flat timing
+stands in `signoff/pending` until one run gives both.
 
 The RTL is **frozen** (see the specification, RTL freeze). A later RTL change
 needs a reason from a report, a review or a failing test, and the one made since
@@ -43,7 +47,7 @@ run is named. Timing is sign-off's, with extracted parasitics and 5% OCV.
 | Hold at SS and FF | >= 0 | partition +6.4 ps; top +9.7 ps, `func` and `shift` | F8 |
 | Shift mode at 100 MHz | setup and hold met | partition met (setup +4,474.5 ps); top setup +3,533.3 ps, hold as above | F8 |
 | Fabric clock 2.5 ns, AHB in and out 1.25 ns | met | met | F8 |
-| Clock slew at TT | at most 60 ps | partition 42.4 ps, top 36.6 ps at its register clock pins; the partitions' clock pins are not judged (up to 191 ps at SS, see Open) | F8 |
+| Clock slew at TT | at most 60 ps | partition 42.4 ps, top 36.6 ps at its register clock pins (F9's top: 85.7 ps on 2 pins, see Open); the partitions' clock pins, which sign-off does not judge, reached 191 ps at SS in F8 and 20.7 to 28.9 ps in F9, held to 30 ps by the flow | F8, F9 |
 | Symbols per polarization per cycle | 4 | 4.000 | bench `workload`, RTL, F5 and F8 netlists |
 | Sample in to symbol out | at most 11 cycles | 10 | bench `workload`, RTL, F5 and F8 netlists |
 | CMA adaptation loop | at most 12 cycles | 11 to the last part in all eight partitions (9 and 10 for parts 0 and 1) | bench `workload`, RTL, F5 and F8 netlists |
@@ -58,7 +62,7 @@ run is named. Timing is sign-off's, with extracted parasitics and 5% OCV.
 | Cells | about 214,000 | 251,400 placed (8 x 24,922 + 52,024, of which 4,312 are the top's partition input buffers) | F8 |
 | Top's own cells | 42,000 at synthesis | 37,551 logic cells | sign-off `size`, F8 |
 | Scan chains | every chain flushed | 4 in the partition and 45 through the whole top, all passing | `make scan-partition`, `scan-slice`, F8 |
-| Flat timing across both levels | setup and hold met | **missed**: `func` setup -4.5 ps at SS (TNS -13.4 ps) into `u_part_x0/tap_q[31]`, `func` hold -0.2 ps at FF inside `u_part_y1`; `shift` met at SS and FF | `scripts/flat_timing.tcl`, F8 |
+| Flat timing across both levels | setup and hold met | met in F9: `func` setup +2.5 ps at SS, hold +3.6 ps at FF, `shift` met at SS and FF; in F8, the signed-off layout, missed (`func` setup -4.5 ps at SS, hold -0.2 ps at FF) | `scripts/flat_timing.tcl`, F9 and F8 |
 
 ## Threshold voltages
 
@@ -107,22 +111,35 @@ with the `scan_out` slew pins of F6 and F7, and its figures in `runs/signoff.csv
 The partition's hold cells are explained and cut from 2,836 to about 1,000
 (`runs/hold-buffers.rst`).
 
-Open, each in `signoff/pending`:
+Open (the first item stands in `signoff/pending`):
 
-* Flat timing (F8): `func` setup -4.5 ps at SS (TNS -13.4 ps, 4 endpoints)
-  from the top's tap accumulators into `u_part_x0/tap_q[31]`, where the top's
-  sign-off reads +7.3 ps through the partition's view; and `func` hold -0.2 ps
-  at FF inside `u_part_y1`, on a scan hop from the free register tree to the
-  history clock gate's branch, where the partition alone passes with +6.4 ps.
-  The partition input buffers (on since F8) took setup from -20.6 ps (F7) and
-  sharpened every partition input. What is left comes from the partition's
-  clock: the top's clock leaves drive the partitions' clock pins over long
-  wires, at 29 to 191 ps of slew at SS (`u_part_y1` the worst), while the
-  partition's views and its own sign-off take an ideal edge there, and
-  sign-off's clock slew check judges the top's register pins alone. Next: a
-  clock buffer of the top's own at each partition clock pin, the pin's slew in
-  the partition's constraints, and hold margin for the 4 to 6 ps that a block
-  loses when read flat. This needs a whole run of both levels.
+* Flat timing in a signed-off run. F9 (commit 5add6df) met it in both modes at
+  SS and FF: `func` setup +2.5 ps at SS into `u_part_x2/tap_q[23]`, which the
+  top's sign-off reads at +4.6 ps through the view and its margin; hold +3.6 ps
+  at FF. F8's misses had three causes, found on F8's layouts
+  (`runs/closure.rst`, Run F9): the top's clock leaves drove the partitions'
+  clock pins at up to 191 ps of slew; the views took every input at an ideal
+  edge; and `write_timing_model` writes the views' setup and hold arcs at nominal
+  delay, without the partition's own on-chip variation (about 19 ps on the worst
+  input). The top now gives each partition clock pin a buffer of its own and
+  checks its edge (30 ps), the views take every input at 30 ps, and the top's
+  constraints put 25 ps of setup and 22 ps of hold margin on the partitions'
+  clock pins, which flat timing takes off again.
+* F9 itself did not sign off. Its partition failed sign-off's sdc check, since
+  5add6df had taken the driving cell off `core_clk`; 2dcb2fd restores it, and
+  F9's partition layout then gives SIGNOFF PASS (setup +34.1 ps, hold +8.3 ps).
+  Its top failed clock slew on two register pins (85.7 ps at TT, limit 60) on a
+  leaf that served registers 78 and 62 um away on either side of its buffer,
+  inside the flow's 80 um reach; 4a442f0 lowers the top's reach to 60 um and adds
+  a register clock slew check at the final stage of both levels (70 ps at SS).
+  Neither fix has run through a whole flow yet. The next step is one clean
+  `make signoff` of the current commit.
+* Weaknesses found and left: no check holds the partitions' data inputs to the
+  30 ps edge that the views assume (31.5 ps at SS on the worst path in F8); the
+  margin on the partitions' clock pins is one figure for every input, estimated
+  from the views' arcs, and over-margins most of them; and the placement stage's
+  setup repair removed a buffer on a fabric path in F9 and left it at -207.3 ps
+  while reporting +37.8 ps (the clock tree stage's repair recovered it).
 
 Survivors of the mutant runs are argued equivalent in `runs/full-pass.rst`.
 
