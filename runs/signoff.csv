@@ -17,16 +17,16 @@ wleq_partition,wire_length_um,121833
 wleq_slice,bench_adapt_loop_cycles,11
 wleq_slice,bench_sample_to_symbol_cycles,10
 wleq_slice,bench_symbols_per_pol_cycle,4
-wleq_slice,cell_area_um2,7086.1
+wleq_slice,cell_area_um2,7109.21
 wleq_slice,core_area_um2,110762
 wleq_slice,die_area_um2,112401
 wleq_slice,excepted_endpoints,8640
 wleq_slice,exceptions,16
-wleq_slice,hold_slack_ns,0.009682
+wleq_slice,hold_slack_ns,0.005864
 wleq_slice,max_delays_ns,13.007
 wleq_slice,period_ns,1.203
-wleq_slice,power_mw,120.963
-wleq_slice,setup_slack_ns,0.007074
+wleq_slice,power_mw,120.845
+wleq_slice,setup_slack_ns,0.001059
 wleq_slice,synth_cells,39901
 wleq_slice,timed_endpoints,31536
-wleq_slice,wire_length_um,815871
+wleq_slice,wire_length_um,835352
