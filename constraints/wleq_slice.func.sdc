@@ -10,9 +10,12 @@ set_clock_uncertainty -hold 8 [get_clocks {core_clk fabric_clk}]
 # arcs at nominal delay, while the top's derates reach only the views' clock-to-output arcs. At SS, 5% of a
 # partition input's internal data path and clock latency, what a view leaves out, is up to 25 ps for setup behind
 # the tap inputs (32 ps behind win_valid, whose top path has slack to spare) and 22 ps for hold (run F8: tap_data[31]
-# of u_part_x0 read 11.8 ps worse flat than through its view). Those margins stand on the partitions' clock pins,
-# where the views' checks take their clock; flat timing judges every path without them.
-set_clock_uncertainty -setup 61 [get_pins u_part_*/core_clk]
+# of u_part_x0 read 11.8 ps worse flat than through its view). Run F10 missed flat setup by 1.4 ps with 25 ps, into
+# tap_data[182] of u_part_x2 behind a hold cell: 21.8 ps of variation on its 250 ps path and 186 ps of capture
+# latency, and 4 ps more from its 33 ps input edge against the views' 30 ps, so setup takes 30 ps. Those margins
+# stand on the partitions' clock pins, where the views' checks take their clock; flat timing judges every path
+# without them.
+set_clock_uncertainty -setup 66 [get_pins u_part_*/core_clk]
 set_clock_uncertainty -hold 30 [get_pins u_part_*/core_clk]
 
 # Scan and test inputs are held low in functional mode, so the scan muxes and reset bypasses are not timed here.
@@ -24,6 +27,12 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
+# A view's clock-to-output arc takes the top's wire as a lumped load at the pin, so a partition output reads later
+# through the view than flat. Run F10 at FF: grad_data[295] of u_part_x2 at 171.3 ps from the clock pin through the
+# view and 159.9 ps flat, 2.6 ps of it from the views' 30 ps clock edge against the 16 ps that the top gives at FF;
+# flat hold missed by 4.8 ps where the top's sign-off read +5.9 ps. The views' early arcs take 12% in place of 5%
+# (159 ps on that arc). Flat timing has no view and so no such derate.
+set_timing_derate -early 0.88 -cell_delay [get_cells u_part_*]
 
 # Port drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

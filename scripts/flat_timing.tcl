@@ -47,6 +47,9 @@ set_propagated_clock [all_clocks]
 # The margin that the top's constraints put on the partitions' clock pins stands for the variation that the views
 # leave out; read flat, the partitions' own cells carry it, so it comes off here.
 unset_clock_uncertainty -setup -hold [get_pins u_part_*/core_clk]
+# The top's constraints also take 12% off the views' early clock-to-output arcs; flat, the partitions are no cells of their
+# own, and their cells keep the design's 5%.
+set_timing_derate -early 0.95 -cell_delay [get_cells u_part_*]
 # The partition's own derate for its typical-only SRAM, which the top's constraints do not name
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
