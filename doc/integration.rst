@@ -404,9 +404,10 @@ and carry no slew dependence. A chip that places the partition must drive its cl
 30 ps or less at every corner: the slice gives each partition clock pin a buffer
 of its own beside it once its tree is built, and its flow stops after the tree and
 at the final stage if any of the eight pins is slower or shares its net. The
-data inputs get a buffer beside each pin in the same way (31.5 ps at SS into
-``tap_data[31]`` of ``u_part_x0`` in run F8), but no check holds their edge to
-30 ps.
+data inputs get a buffer beside each pin in the same way, but no check holds
+their edge to 30 ps: in run F10, 726 of the 4,312 data inputs see more at SS,
+up to 62.5 ps (``u_part_x1/win_seq[3]``), as ``scripts/block_input_slew.tcl``
+reports. Only flat timing reads those edges.
 
 The views' setup and hold arcs are written at nominal delay: ``write_timing_model``
 takes the partition's internal paths without its on-chip variation, while the
@@ -414,10 +415,21 @@ level above derates only the views' clock-to-output arcs. 5% of an input's
 internal data path and clock latency at SS is up to 25 ps of setup behind the
 tap inputs (32 ps behind ``win_valid``, whose internal path is the longest and
 whose top path has slack to spare) and 22 ps of hold, estimated from the views'
-arcs and a clock latency of about 190 ps. The slice's constraints put 25 and
-22 ps, over the 36 ps and 8 ps of
+arcs and a clock latency of about 190 ps. Run F10 found a tap input behind a
+hold cell that needs 25.8 ps of setup: 21.8 ps of variation and 4 ps from its
+33 ps edge. The slice's constraints put 30 and 22 ps, over the 36 ps and 8 ps of
 clock uncertainty, on the partitions' clock pins, where the views' checks take
-their clock (61 ps setup and 30 ps hold). The flat timing check takes them off
+their clock (66 ps setup and 30 ps hold).
+
+A view's clock-to-output arc takes the level above's wire as a lumped load at
+the pin, and the clock pin at the 30 ps edge it was written with. Both make the
+output late through the view: in F10, ``grad_data[295]`` of ``u_part_x2`` read
+171.3 ps after the clock pin through the view and 159.9 ps flat at FF, where the
+slice gives the clock pins 14 to 18 ps. The slice's constraints take 12% off the
+views' early clock-to-output arcs in place of 5% (159 ps on that arc), so hold
+into the slice's registers is repaired with the partition's outputs near their
+flat arrival. Late arcs keep 5%, since the lumped load errs on the slow side for
+setup. The flat timing check takes the clock-pin margins and this derate off
 again, since it reads the partitions' own cells with their derates.
 
 DFT
@@ -604,8 +616,12 @@ the views' missing variation as margin on those pins: flat timing is met in both
 modes at SS and FF, but its partition failed sign-off's sdc check (no driving
 cell on ``core_clk``, fixed in 2dcb2fd, after which F9's partition layout gives
 SIGNOFF PASS), and its top failed clock slew on two register pins of one wide
-leaf (85.7 ps at TT, fixed in 4a442f0). No single run has yet signed off both
-levels with flat timing met.
+leaf (85.7 ps at TT, fixed in 4a442f0). Run F10 (commit 9a74c2b) signs off the partition, and the slice
+passes every check but its record, which was then taken from F10's layout
+(SIGNOFF PASS with ``--record``); flat timing misses by 1.4 ps of setup at SS and
+4.8 ps of hold at FF in ``func`` mode, on the two paths described under Port
+timing budgets, whose margins commit e453c5d sets. No single run has yet signed
+off both levels with flat timing met.
 
 The partition passes its sign-off. F5's own run failed only the record, since
 its wire length (121,830 um) had moved further from run F4's recorded figure

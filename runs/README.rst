@@ -243,6 +243,56 @@ extraction, except where a sign-off run is named.
      - 0
      - 0
      - 70.3%, 120.84 mW, a buffer at each partition clock pin (27.3 ps at worst at SS); flat met in both modes at SS and FF (setup +2.5, hold +3.6 at FF)
+   * - F10
+     - 9a74c2b
+     - wleq_partition
+     - GDS, clean ``make signoff``, SIGNOFF PASS
+     - +27.5 (sign-off)
+     - 0
+     - +6.4 (sign-off, FF)
+     - 0
+     - 0
+     - 57.5%, 24,922 placed cells, 13.24 mW, wire 120,200 um
+   * - F10
+     - 9a74c2b, f36d7d0
+     - wleq_slice
+     - GDS after one ECO round, clean ``make signoff``; FAIL on the record alone (wire +2.4%), then SIGNOFF PASS with ``--record`` on the same layout
+     - +1.1 (sign-off)
+     - 0
+     - +5.9 (sign-off, FF)
+     - 0
+     - 0
+     - 70.4%, 52,299 placed cells, IR drop 0.92%, 120.84 mW; flat setup -1.4 (SS), flat hold -4.8 (FF), ``shift`` flat met
+   * - L1
+     - 9a74c2b
+     - wleq_slice
+     - placement (probe on F10's floorplan, 4 threads, same placement as F10)
+     - +57.2 before legalization, -206.2 after
+     -
+     -
+     - not routed
+     - not routed
+     - 91 cells moved over 10 um by legalization, up to 49.6 um, from over the south partitions into the channels
+   * - F11
+     - e453c5d
+     - wleq_slice
+     - global route of a clean ``make signoff``, stopped in detailed routing (partition as F10)
+     - -36.1
+     - -65.6
+     - +9.3
+     - 0
+     - not routed
+     - 70.4%; clock tree -0.1 ps, hold +8.9 ps
+   * - E2
+     - e453c5d
+     - wleq_slice
+     - ECO stage, final stage and GDS on F10's route (trial); sign-off FAIL on electrical alone (2 slew pins)
+     - +8.2
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 70.4%, 715 cells added in three rounds, 2 slew pins left (346.1 ps at SS, limit 320); flat met in both modes at SS and FF (setup +8.2, hold +7.1 at FF)
    * - S1
      - 4a442f0
      - wleq_slice
@@ -278,8 +328,8 @@ Records: synthesis and the tap count (trial-synthesis.rst), placement of both
 levels, the trial global route and the partition's trial clock tree
 (trial-placement.rst), the first full pass to GDS and sign-off
 (full-pass.rst), the partition's hold buffers (hold-buffers.rst), the top's power
-grid for static drop (ir-grid.rst), the closure of the top with trials K1, B1 and S1
-and the clean runs F5 to F9 (closure.rst), and the ECO stage on F3's routed
+grid for static drop (ir-grid.rst), the closure of the top with trials K1, B1, S1, L1 and E2
+and the clean runs F5 to F11 (closure.rst), and the ECO stage on F3's routed
 top and its rounds (eco.rst).
 
 Pictures
