@@ -186,7 +186,8 @@ test-vt:
 
 # Each stage check fails once on a bad input: an SDC without port delays, an SDC naming a missing port,
 # an outline too short for the SRAM, an SRAM moved out of the core, supply pins that match no
-# pattern, a wrong pin edge, clock pins beyond reach of their driver, and an output port net with a second load
+# pattern, a wrong pin edge, clock pins beyond reach of their driver, an output port net with a second load,
+# a block clock pin over its slew, a register clock pin over its slew, and a slew report line the ECO cannot read
 test_dir := $(BUILD)/$(partition)/tests
 expect_failure = { if $(1) > $(test_dir)/$(2).log 2>&1; then echo "$(2): passed, but must fail"; exit 1; fi; \
 	grep -q "$(3)" $(test_dir)/$(2).log || { echo "$(2): failed for another reason"; tail -5 $(test_dir)/$(2).log; exit 1; }; \
@@ -206,7 +207,8 @@ test-checks: $(partition_dir)/place.odb
 	@$(call expect_failure,LEVEL=$(partition) OUT=$(partition_dir) $(OPENROAD) -exit -no_init tests/cases/vt_port_buffer.tcl,port_buffer,port nets with other cells)
 	@$(call expect_failure,LEVEL=$(partition) OUT=$(partition_dir) $(OPENROAD) -exit -no_init tests/cases/vt_block_clock.tcl,block_clock,block clock pins over 5 ps)
 	@$(call expect_failure,LEVEL=$(partition) OUT=$(partition_dir) $(OPENROAD) -exit -no_init tests/cases/vt_clock_slew.tcl,clock_slew,register clock pins over)
-	@echo "test-checks: 10 passed, 0 failed"
+	@$(call expect_failure,tclsh tests/cases/vt_electrical_report.tcl $(test_dir)/electrical.rpt,electrical_report,unparsed line)
+	@echo "test-checks: 11 passed, 0 failed"
 
 # Hand-off of both levels to the chip team: views, layouts, netlists, parasitics, constraints and Vt counts,
 # with the checks that the views are the top's and that the top GDS holds its partitions

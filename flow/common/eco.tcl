@@ -75,6 +75,11 @@ repair_electrical
 # repaired to +0.6 ps, and the routed result read -0.9 ps.
 repair_timing -setup -skip_pin_swap -skip_buffer_removal -setup_margin $eco_setup_margin
 repair_hold
+set upsized [upsize_electrical $out $round]
+puts "eco: $upsized drivers upsized for slew or capacitance"
+set summary [open $out/reports/eco_summary.txt a]
+puts $summary "upsized_$round $upsized"
+close $summary
 
 # Legalize new and resized cells alone: every other cell is locked in place meanwhile
 set held {}
