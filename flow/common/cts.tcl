@@ -25,6 +25,43 @@ set cts(root_buffer) BUFx12_ASAP7_75t_L
 set cts(buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 clock_tree_synthesis -root_buf $cts(root_buffer) -buf_list $cts(buffers) -sink_clustering_enable
 
+# A register that the tree hangs on a branch net gets a buffer of its own beside it
+# The tree builder left one register a run on a net of the top's tree that drives 18 to 20 leaf buffers: run F10's
+# u_core_regs.u_request_sync.stable read 58.0 ps of clock slew at TT against sign-off's 60 (67.5 ps at SS), and
+# the same stage of run F11 put u_window_input.west_window[1] at 61.4 ps at SS on its placement estimate, where F10's
+# register had read 57.1. Behind a buffer, the register is as deep in the tree as the registers of the leaves
+# beside it. A net counts as a branch when it drives two or more of the tree's buffers.
+proc isolate_branch_sinks {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set count 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set buffers 0
+        set registers {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[string match BUF* $master]} { incr buffers }
+            if {[regexp {^(SDF|DFF)} $master]} { lappend registers $iterm }
+        }
+        if {$buffers < 2} continue
+        foreach iterm $registers {
+            set inst [$iterm getInst]
+            lassign [$inst getLocation] x y
+            set inserted [insert_buffer -net [$net getName] \
+                -load_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]] \
+                -buffer_cell BUFx4_ASAP7_75t_L -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                -buffer_name clkbuf_branch_$count -net_name clknet_branch_$count]
+            [[[sta::sta_to_db_inst $inserted] findITerm Y] getNet] setSigType CLOCK
+            puts "clock: [$inst getName] on branch [$net getName] ($buffers buffers) behind clkbuf_branch_$count"
+            incr count
+        }
+    }
+    puts "clock: $count registers on branch nets buffered"
+}
+isolate_branch_sinks
+
 # Each SRAM clock pin joins the nearest leaf net that clocks ungated registers
 # A leaf behind a clock gate stops with the gate's enable, and the RAM then misses writes and reads: run F5 hung
 # the partition's RAM on a leaf of the gated tap clock, which equivalence and gate simulation caught.
