@@ -112,21 +112,85 @@ foreach iterm $held_clock_pins {
 if {[info exists cts(block_clock_buffer)]} { buffer_block_clocks $cts(block_clock_buffer) }
 set_propagated_clock [all_clocks]
 
-# Registers left beyond reach of their leaf driver get a buffer of their own beside them
+# Registers left beyond reach of their leaf driver move to a nearer leaf of the same depth in the same tree, or
+# else get a buffer of their own beside them
 # The tree builder measures wires straight, so a leaf can serve registers that the partitions between them
-# put a long detour away. Each group of such registers within 20 um of each other gets a buffer at its centre.
+# put a long detour away. A buffer alone puts its registers a buffer deeper than the rest of their tree: run F12
+# gave u_symbol_output.far_data[80], a register at a sym_data port, a BUFx4 behind its leaf, and it was clocked
+# 91 ps at SS after the mean of the port registers, where sign-off allows 5% of the period (60.2 ps). So each far
+# register first moves to the nearest leaf within half the reach that has the same source (the clock port or a
+# clock gate) and the same number of buffers from it, which the tree builder balanced against its own. Each group
+# of those left within 20 um of each other gets a buffer at its centre.
+
+# Source and depth of a clock net: the clock gate or undriven net where the buffers above it start, and their count
+proc tree_key {net} {
+    set depth 0
+    while {$depth < 40} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return [list [$net getName] $depth] }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(BUF|INV)} $master]} { return [list [$inst getName] $depth] }
+        set input [$inst findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} { return [list [$inst getName] $depth] }
+        set net [$input getNet]
+        incr depth
+    }
+    error "tree_key: no source within 40 buffers above [$net getName]"
+}
+
+# Clock nets that a buffer drives to registers, by source and depth, with their drivers' places
+proc register_leaves {} {
+    set leaves {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+        set registers 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} { incr registers }
+        }
+        if {!$registers} continue
+        dict lappend leaves [tree_key $net] [list $net {*}[[$driver getInst] getLocation]]
+    }
+    return $leaves
+}
+
 proc split_far_sinks {reach} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set count 0
+    set moved 0
+    set leaves [register_leaves]
     foreach fault [clock_reach_faults $reach] {
         set net [$block findNet [lindex $fault 0]]
         lassign [[[$net getFirstOutput] getInst] getLocation] x y
+        set key [tree_key $net]
         set far {}
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal] || ![regexp {^(SDF|DFF|ICG|fakeram)} [[[$iterm getInst] getMaster] getName]]} continue
             lassign [[$iterm getInst] getLocation] sx sy
-            if {(abs($sx - $x) + abs($sy - $y)) / double($dbu) > $reach / 2.0} { lappend far [list $iterm $sx $sy] }
+            if {(abs($sx - $x) + abs($sy - $y)) / double($dbu) <= $reach / 2.0} continue
+            # The nearest leaf of the same source and depth, within half the reach
+            set best ""
+            set best_distance [expr {$reach / 2.0 * $dbu}]
+            if {[regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]] && [dict exists $leaves $key]} {
+                foreach leaf [dict get $leaves $key] {
+                    lassign $leaf other lx ly
+                    if {$other eq $net} continue
+                    set distance [expr {abs($sx - $lx) + abs($sy - $ly)}]
+                    if {$distance <= $best_distance} { set best $other; set best_distance $distance }
+                }
+            }
+            if {$best ne ""} {
+                $iterm disconnect
+                $iterm connect $best
+                puts [format "clock: %s/%s from %s to %s, %.1f um from its buffer" [[$iterm getInst] getName] \
+                    [[$iterm getMTerm] getName] [$net getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+                incr moved
+                continue
+            }
+            lappend far [list $iterm $sx $sy]
         }
         while {[llength $far]} {
             lassign [lindex $far 0] first fx fy
@@ -147,7 +211,7 @@ proc split_far_sinks {reach} {
             incr count
         }
     }
-    puts "clock: $count buffers for registers beyond reach"
+    puts "clock: $moved registers beyond reach moved to a nearer leaf, $count buffers for the rest"
 }
 split_far_sinks $cts(reach)
 check_clock_reach $cts(reach)
