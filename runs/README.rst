@@ -293,6 +293,56 @@ extraction, except where a sign-off run is named.
      - 0
      - 0
      - 70.4%, 715 cells added in three rounds, 2 slew pins left (346.1 ps at SS, limit 320); flat met in both modes at SS and FF (setup +8.2, hold +7.1 at FF)
+   * - F12
+     - 2e8693b
+     - wleq_partition
+     - GDS, clean ``make signoff``, SIGNOFF PASS (the layout of F10)
+     - +27.5 (sign-off)
+     - 0
+     - +6.4 (sign-off, FF)
+     - 0
+     - 0
+     - 57.5%, 24,922 placed cells, 13.24 mW, wire 120,200 um
+   * - F12
+     - 2e8693b
+     - wleq_slice
+     - GDS after one ECO round, clean ``make signoff``; FAIL on the clock check alone (one port register 91 ps after the mean at SS, limit 60.2)
+     - +2.3 (sign-off)
+     - 0
+     - +0.6 (sign-off, FF)
+     - 0
+     - 0
+     - 70.4%, 52,437 placed cells, IR drop 0.92%, 120.85 mW, clock slew 37.6 ps at TT; flat met in both modes at SS and FF (setup +9.0, hold +3.4 at FF)
+   * - Q2
+     - 8c4bdbf
+     - wleq_slice
+     - probe: clock tree stage on F12's placement (5 threads)
+     - -0.1
+     - -0.1
+     - +8.9
+     - not routed
+     - not routed
+     - three registers beyond reach moved to leaves 5.2 to 12.8 um away, no buffer; ``far_data[80]`` at 482.0 ps at SS against the symbol registers' mean of 490.4 (F12's tree: 551.8)
+   * - U1
+     - 2ab5747
+     - wleq_slice
+     - probe: the ECO's driver upsizing on E2's last ECO database and extraction (4 threads)
+     - +8.2
+     - 0
+     -
+     - not routed again
+     - not routed again
+     - one driver upsized (``place7478``, BUFx2 to BUFx3); slew pins 2 to 0 (346.1 ps to 278.5 ps at ``wire19294/A``), setup unchanged
+   * - Q1
+     - 2e8693b
+     - wleq_slice
+     - probe: registers on branch nets of the tree, on F10's and F11's clock tree databases (2 and 4 threads)
+     -
+     -
+     -
+     - not routed
+     - not routed
+     - one register a run on a net driving 18 to 20 tree buffers (F10 57.1 ps, F11 61.4 ps at SS on placement parasitics); on F11's tree a buffer of its own takes it out of the five worst (worst 56.4 ps)
    * - S1
      - 4a442f0
      - wleq_slice
@@ -328,8 +378,8 @@ Records: synthesis and the tap count (trial-synthesis.rst), placement of both
 levels, the trial global route and the partition's trial clock tree
 (trial-placement.rst), the first full pass to GDS and sign-off
 (full-pass.rst), the partition's hold buffers (hold-buffers.rst), the top's power
-grid for static drop (ir-grid.rst), the closure of the top with trials K1, B1, S1, L1 and E2
-and the clean runs F5 to F11 (closure.rst), and the ECO stage on F3's routed
+grid for static drop (ir-grid.rst), the closure of the top with trials K1, B1, S1, L1 and E2,
+probes U1, Q1 and Q2, and the clean runs F5 to F13 (closure.rst), and the ECO stage on F3's routed
 top and its rounds (eco.rst).
 
 Pictures

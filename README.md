@@ -12,24 +12,24 @@ and holds an AHB-Lite register slave on its own fabric clock.
 ![wleq_slice after routing](runs/images/wleq_slice_final.png)
 
 The design is **not signed off as a whole**: no single run has yet given
-sign-off at both levels with flat timing met. Run F10 (`runs/closure.rst`), one
-`make signoff` from a clean checkout of commit 9a74c2b with an empty build
-folder, gave **SIGNOFF PASS** for `wleq_partition` (29 checks, the lock
-compared), and `wleq_slice` passed every check but its record, since its wire
-had grown 2.4% over the figure recorded from F8. `signoff run --record` on F10's
-layout then gave **SIGNOFF PASS wleq_slice** (29 checks; setup +1.1 ps, hold
-+5.9 ps), and `runs/signoff.csv` holds those figures. Flat timing
-(`scripts/flat_timing.tcl`) missed in `func` mode, by 1.4 ps of setup at SS and
-4.8 ps of hold at FF: the margin that the top carries for the partitions'
-internal variation was short on one input, and the partitions' views read an
-output 11.4 ps late at FF. The top's constraints now carry both (commit e453c5d);
-trial E2 ran the ECO stage of those constraints on F10's routed top and
-met flat timing in both modes, with two pins left over the slew limit
-(`runs/closure.rst`, Run F10), and run F11, a clean `make signoff` of
-e453c5d, was stopped during the top's detailed
-route (global route -36.1 ps, no overflow). Flat timing stands in
-`signoff/pending` until one run gives both. Earlier runs: F8 signed off both levels and missed flat timing by 4.5 ps
-of setup; F9 met flat timing and failed sign-off on two faults fixed before F10.
+sign-off at both levels with flat timing met. Run F12 (`runs/closure.rst`), one
+`make signoff` from a clean checkout of commit 2e8693b with an empty build
+folder, gave **SIGNOFF PASS** for `wleq_partition` (29 checks, the lock and the
+record compared) and met flat timing (`scripts/flat_timing.tcl`) in both modes
+at SS and FF (`func` setup +9.0 ps at SS, hold +3.4 ps at FF). `wleq_slice`
+passed every check but one: the clock check found one port register,
+`u_symbol_output.far_data[80]`, clocked 91 ps after the mean of the port
+registers at SS, where sign-off allows 5% of the period (60.2 ps). The clock
+tree stage had given it a buffer of its own, since its leaf's buffer stood
+beyond the 60 um reach; commit 8c4bdbf moves such a register to a nearer leaf
+of the same depth instead (probe Q2: 482.0 ps against a mean of 490.4 ps on
+F12's placement). F12's top otherwise read setup +2.3 ps, hold +0.6 ps, clock
+slew 37.6 ps at TT and the record compared. No whole run of 8c4bdbf has
+finished. Flat timing stands in `signoff/pending` until one run gives both.
+Earlier runs: F10 signed off both levels (the top once its record was taken
+from it) and missed flat timing by 1.4 ps of setup and 4.8 ps of hold; F8
+signed off both levels and missed flat timing by 4.5 ps of setup; F9 met flat
+timing and failed sign-off on two faults fixed before F10.
 
 The RTL is **frozen** (see the specification, RTL freeze). A later RTL change
 needs a reason from a report, a review or a failing test, and the one made since
@@ -114,30 +114,23 @@ The partition's hold cells are explained and cut from 2,836 to about 1,000
 
 Open (the first item stands in `signoff/pending`):
 
-* Flat timing in a signed-off run. F10 missed it in `func` mode on two paths,
-  each read flat, through the view, and in the partition alone
-  (`runs/closure.rst`, Run F10). Setup -1.4 ps at SS into `tap_q[182]` of
-  `u_part_x2`, behind the partition's hold cell on `tap_data[182]`: the path
-  needs 25.8 ps of margin for the variation that the views leave out (21.8 ps)
-  and for its 33 ps input edge against the views' 30 ps, and the top carried
-  25 ps. Hold -4.8 ps at FF from `u_part_x2/u_gradient.grad_data[295]` into the
-  top: the view's clock-to-output arc takes the top's wire as a lumped load at
-  the pin and the clock pin at a 30 ps edge (14 to 18 ps at FF in the top), and
-  reads the output 11.4 ps later than flat. Commit e453c5d raises the setup
-  margin on the partitions' clock pins to 30 ps and derates the views' early
-  clock-to-output arcs by 12% in place of 5%.
-  Trial E2, the ECO stage of these constraints on F10's routed top, met flat
-  timing in both modes at SS and FF (setup +8.2 ps at SS, hold +7.1 ps at FF,
-  both on paths that are not F10's) and left two pins over the slew limit at
-  SS (346.1 and 329.5 ps, limit 320) on one net that a BUFx2 drives to a
-  repeater 58 um away, which its ECO rounds added and then did not repair;
-  sign-off on E2's layout failed on those two pins alone (setup +2.2 ps, hold
-  +9.6 ps, record compared). No whole run has yet been made with these constraints: F11 was
-  stopped in the top's detailed route.
-* Register clock slew at the top: F10's worst pin, `u_core_regs.u_request_sync.stable`,
-  reads 58.0 ps at TT against sign-off's 60 ps and 67.5 ps at SS against the
-  flow's 70 ps. The tree hung it directly on a branch net that drives 21 leaf
-  buffers, 24 um and 20 um from its BUFx12. It passes, with little room.
+* Flat timing in a signed-off run. F10 missed it in `func` mode on two paths
+  (setup -1.4 ps at SS behind a partition's hold cell, hold -4.8 ps at FF out
+  of a partition), and commit e453c5d gave the top the margins for both (30 ps
+  of setup margin on the partition clock pins, a 12% early derate on the views'
+  arcs). F12 met flat timing with them in both modes at SS and FF and failed the
+  top's clock check on one port register (see above); the fix of 8c4bdbf has
+  no finished run. `runs/closure.rst`, Runs F10 and F12.
+* The top's hold is thin: F12's sign-off read +0.6 ps at FF after one ECO round.
+  Every repair at the top aims for 10 ps of hold, but the ECO's rerouted wires
+  read worse than its estimate, and the stage stops once nothing is negative.
+* Fixed in F12 and read there: the register clock slew at the top. A register
+  hung directly on a branch net of the tree (F10's
+  `u_core_regs.u_request_sync.stable`, 58.0 ps at TT against 60) now gets a
+  buffer of its own, and F12 read 37.6 ps at TT. The ECO stage now upsizes the
+  driver of any net still within 10% of a slew or capacitance limit on the
+  extracted parasitics, which E2's two slew pins needed (probe U1); F12's ECO
+  round had none to upsize.
 * Weaknesses found and left: the partitions' data inputs see edges up to
   62.5 ps at SS in F10 (726 of 4,312 over the views' 30 ps;
   `scripts/block_input_slew.tcl`, a report that judges nothing), which only flat
