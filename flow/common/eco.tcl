@@ -20,8 +20,7 @@ remove_fillers
 
 # Nets that repair makes or changes are estimated from placement, all others keep their extracted parasitics
 estimate_parasitics -placement
-read_spef -corner SS $out/$from.spef
-read_spef -corner FF $out/$from.spef
+read_extracted $out/$from.spef
 
 if {$round == 1} { file delete -force $out/reports/eco_summary.txt }
 file delete -force $out/reports/eco_changes_$round.txt $out/eco_placed.odb

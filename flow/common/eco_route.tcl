@@ -35,8 +35,7 @@ write_db $out/eco.odb
 # Extraction only now, with the database written, because it drops the router's patches
 extract_parasitics -ext_model_file $platform(rcx_rules)
 write_spef $out/eco.spef
-read_spef -corner SS $out/eco.spef
-read_spef -corner FF $out/eco.spef
+read_extracted $out/eco.spef
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 set after [eco_report $out after_$round]
 set summary [open $out/reports/eco_summary.txt a]

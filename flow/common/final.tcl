@@ -19,8 +19,7 @@ write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $out/final.v
 # One set of extraction rules for the kit, so both corners read the same parasitics
 extract_parasitics -ext_model_file $platform(rcx_rules)
 write_spef $out/final.spef
-read_spef -corner SS $out/final.spef
-read_spef -corner FF $out/final.spef
+read_extracted $out/final.spef
 if {[info exists check(block_clock_slew)]} { check_block_clock_slew $check(block_clock_slew) }
 check_clock_slew $check(clock_slew)
 

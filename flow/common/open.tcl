@@ -174,6 +174,22 @@ proc with_shift_mode {script} {
     return -options $options $result
 }
 
+# Extracted parasitics, then the SDC again, then the parasitics again
+# Port budgets count from the register nearest the mean clock arrival, which the SDC picks when it is read
+# (at_mean_arrival). Read before the extracted parasitics, it picked another register than sign-off does: on run
+# F13's final database the flow read +11.6 ps from scan_in[19] into u_part_y0, where sign-off read -4.6 ps, and the
+# ECO stage had left that path alone. The SDC is read again once the parasitics stand, and they are read again after
+# it, since a load that the SDC sets is timed wrongly until then (the flow then read -3.5 ps).
+proc read_extracted {spef} {
+    global design
+    read_spef -corner SS $spef
+    read_spef -corner FF $spef
+    read_sdc $design(sdc)
+    set_propagated_clock [all_clocks]
+    read_spef -corner SS $spef
+    read_spef -corner FF $spef
+}
+
 proc repair_hold {} {
     global repair
     unset_dont_use $repair(hold_cells)
