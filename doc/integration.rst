@@ -620,8 +620,13 @@ leaf (85.7 ps at TT, fixed in 4a442f0). Run F10 (commit 9a74c2b) signs off the p
 passes every check but its record, which was then taken from F10's layout
 (SIGNOFF PASS with ``--record``); flat timing misses by 1.4 ps of setup at SS and
 4.8 ps of hold at FF in ``func`` mode, on the two paths described under Port
-timing budgets, whose margins commit e453c5d sets. No single run has yet signed
-off both levels with flat timing met.
+timing budgets, whose margins commit e453c5d sets. Runs F12 (commit 2e8693b)
+and F13 (commit 8c4bdbf) sign off the partition and meet flat timing in both
+modes at SS and FF, and each fails the slice on one item: F12 the clock check,
+on a port register clocked 91 ps after the mean (fixed in 8c4bdbf), and F13
+setup by 4.6 ps on ``scan_in[19]`` into ``u_part_y0``, which the flow timed
+from another reference register than sign-off's (fixed in a5f89b0, not yet
+run). No single run has yet signed off both levels with flat timing met.
 
 The partition passes its sign-off. F5's own run failed only the record, since
 its wire length (121,830 um) had moved further from run F4's recorded figure

@@ -313,6 +313,36 @@ extraction, except where a sign-off run is named.
      - 0
      - 0
      - 70.4%, 52,437 placed cells, IR drop 0.92%, 120.85 mW, clock slew 37.6 ps at TT; flat met in both modes at SS and FF (setup +9.0, hold +3.4 at FF)
+   * - F13
+     - 8c4bdbf
+     - wleq_partition
+     - GDS, clean ``make signoff``, SIGNOFF PASS (the layout of F10)
+     - +27.5 (sign-off)
+     - 0
+     - +6.4 (sign-off, FF)
+     - 0
+     - 0
+     - 57.5%, 24,922 placed cells, 13.24 mW, wire 120,200 um
+   * - F13
+     - 8c4bdbf
+     - wleq_slice
+     - GDS after two ECO rounds, clean ``make signoff``; FAIL on one setup endpoint (``scan_in[19]`` to ``u_part_y0``), which the flow timed from another reference register
+     - -4.6 (sign-off; flow +7.7)
+     - -4.6
+     - +10.0 (sign-off, FF)
+     - 0
+     - 0
+     - 70.4%, 52,616 placed cells, IR drop 0.92%, 120.86 mW, clock slew 35.3 ps at TT, port registers within 30.8 ps of their mean; flat met in both modes at SS and FF (setup +5.5, hold +7.1 at FF)
+   * - A1
+     - a5f89b0
+     - wleq_slice
+     - probe: F13's final database timed with the SDC read before and after the extracted parasitics, and the final stage of a5f89b0 on F13's ECO database (4 and 5 threads)
+     - +11.6 on ``scan_in[19]`` before, -3.5 after (sign-off -4.6)
+     -
+     - +10.0
+     - not routed again
+     - not routed again
+     - the flow's final stage reads -3.5 ps where F13's read +7.7 ps
    * - Q2
      - 8c4bdbf
      - wleq_slice
@@ -379,7 +409,7 @@ levels, the trial global route and the partition's trial clock tree
 (trial-placement.rst), the first full pass to GDS and sign-off
 (full-pass.rst), the partition's hold buffers (hold-buffers.rst), the top's power
 grid for static drop (ir-grid.rst), the closure of the top with trials K1, B1, S1, L1 and E2,
-probes U1, Q1 and Q2, and the clean runs F5 to F13 (closure.rst), and the ECO stage on F3's routed
+probes U1, Q1, Q2 and A1, and the clean runs F5 to F13 (closure.rst), and the ECO stage on F3's routed
 top and its rounds (eco.rst).
 
 Pictures

@@ -12,24 +12,34 @@ and holds an AHB-Lite register slave on its own fabric clock.
 ![wleq_slice after routing](runs/images/wleq_slice_final.png)
 
 The design is **not signed off as a whole**: no single run has yet given
-sign-off at both levels with flat timing met. Run F12 (`runs/closure.rst`), one
-`make signoff` from a clean checkout of commit 2e8693b with an empty build
-folder, gave **SIGNOFF PASS** for `wleq_partition` (29 checks, the lock and the
-record compared) and met flat timing (`scripts/flat_timing.tcl`) in both modes
-at SS and FF (`func` setup +9.0 ps at SS, hold +3.4 ps at FF). `wleq_slice`
-passed every check but one: the clock check found one port register,
-`u_symbol_output.far_data[80]`, clocked 91 ps after the mean of the port
-registers at SS, where sign-off allows 5% of the period (60.2 ps). The clock
-tree stage had given it a buffer of its own, since its leaf's buffer stood
-beyond the 60 um reach; commit 8c4bdbf moves such a register to a nearer leaf
-of the same depth instead (probe Q2: 482.0 ps against a mean of 490.4 ps on
-F12's placement). F12's top otherwise read setup +2.3 ps, hold +0.6 ps, clock
-slew 37.6 ps at TT and the record compared. No whole run of 8c4bdbf has
-finished. Flat timing stands in `signoff/pending` until one run gives both.
-Earlier runs: F10 signed off both levels (the top once its record was taken
-from it) and missed flat timing by 1.4 ps of setup and 4.8 ps of hold; F8
-signed off both levels and missed flat timing by 4.5 ps of setup; F9 met flat
-timing and failed sign-off on two faults fixed before F10.
+sign-off at both levels with flat timing met. The last two runs
+(`runs/closure.rst`), each one `make signoff` from a clean checkout with an
+empty build folder, both gave **SIGNOFF PASS** for `wleq_partition` (29 checks,
+the lock and the record compared) and met flat timing (`scripts/flat_timing.tcl`)
+in both modes at SS and FF, and each failed `wleq_slice` on one item that the
+flow did not see:
+
+* F12 (commit 2e8693b): the clock check, on one port register
+  (`u_symbol_output.far_data[80]`) that the clock tree stage had put behind a
+  buffer of its own, 91 ps after the port registers' mean arrival at SS (limit
+  60.2 ps). Fixed in 8c4bdbf: such a register moves to a nearer leaf of the
+  same depth.
+* F13 (commit 8c4bdbf): setup, -4.6 ps at SS on one endpoint, `scan_in[19]` into
+  `u_part_y0`. The port budgets count from the register nearest the mean clock
+  arrival, which the SDC picks when it is read; the flow's ECO and final stages
+  read the SDC before the extracted parasitics, picked another register, and
+  read the path at +11.6 ps. Fixed in a5f89b0, which reads the SDC again once
+  the parasitics stand (probe A1: -3.5 ps on F13's final database, where
+  sign-off reads -4.6 ps). No run of a5f89b0 has been made.
+
+F13's top otherwise read hold +10.0 ps, clock slew 35.3 ps at TT, the port
+registers within 30.8 ps of their mean, and flat timing `func` setup +5.5 ps at
+SS and hold +7.1 ps at FF. Flat timing and the top's sign-off stand in
+`signoff/pending` until one run gives both. Earlier runs: F10 signed off both
+levels (the top once its record was taken from it) and missed flat timing by
+1.4 ps of setup and 4.8 ps of hold; F8 signed off both levels and missed flat
+timing by 4.5 ps of setup; F9 met flat timing and failed sign-off on two faults
+fixed before F10.
 
 The RTL is **frozen** (see the specification, RTL freeze). A later RTL change
 needs a reason from a report, a review or a failing test, and the one made since
@@ -38,45 +48,46 @@ the partition and 464.16 x 242.16 um for the top (1.92:1, 112,401 um2).
 
 ## Targets and results
 
-Every figure comes from run F10, one `make signoff` from a clean checkout of
-commit 9a74c2b with an empty build folder (`runs/closure.rst`), unless another
+Every figure comes from run F13, one `make signoff` from a clean checkout of
+commit 8c4bdbf with an empty build folder (`runs/closure.rst`), unless another
 run is named. Timing is sign-off's, with extracted parasitics and 5% OCV.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Setup at SS, 5% OCV, core clock 1.203 ns | WNS >= 0 | partition +27.5 ps; top +1.1 ps | F10 |
-| Hold at SS and FF | >= 0 | partition +6.4 ps; top +5.9 ps, `func` and `shift` | F10 |
-| Shift mode at 100 MHz | setup and hold met | partition met (setup +4,474.5 ps); top setup +3,489.4 ps, hold as above | F10 |
-| Fabric clock 2.5 ns, AHB in and out 1.25 ns | met | met | F10 |
-| Clock slew at TT | at most 60 ps | partition 42.4 ps, top 58.0 ps at `u_core_regs.u_request_sync.stable` (see Open); the partitions' clock pins, which sign-off does not judge, 14 to 18 ps at FF and at most 21.7 ps at SS, held to 30 ps by the flow (F8: up to 191 ps at SS) | F10 |
-| Symbols per polarization per cycle | 4 | 4.000 | bench `workload`, RTL, F5, F8 and F10 netlists |
-| Sample in to symbol out | at most 11 cycles | 10 | bench `workload`, RTL, F5, F8 and F10 netlists |
-| CMA adaptation loop | at most 12 cycles | 11 to the last part in all eight partitions (9 and 10 for parts 0 and 1) | bench `workload`, RTL, F5, F8 and F10 netlists |
-| SLVT instances | 0 | 0 in both final netlists and GDS | `scripts/count_vt.py`, F10 |
-| RVT share of cells | at least 30% | partition 81.8%, top 73.8% of the final netlists (80.1% of the whole GDS) | `scripts/count_vt.py`, F10 |
-| Static IR drop | 0.5% partition, 2.0% top | partition 0.18%, top 0.92% | F10 |
-| Power at the workload (TT) | reported | partition 13.24 mW, whole slice 120.8 mW (SRAM from its typical model, an estimate) | F10 |
-| DRC, LVS | clean | 0 violations, LVS passes, at both levels | F10 |
-| Die area | 8,820 um2 partition, 112,401 um2 top | 8,820 um2 (98 x 90 um), 112,401 um2 (464.16 x 242.16 um) | F10 |
-| Partition utilization | 54% at RTL freeze | 57.5% routed | F10 |
-| Spine routing (review R1) | no overflow | 0 at global route | F10 |
-| Cells | about 214,000 | 251,675 placed (8 x 24,922 + 52,299, of which 4,312 are the top's partition input buffers and 8 its partition clock buffers) | F10 |
-| Top's own cells | 42,000 at synthesis | 37,551 logic cells | sign-off `size`, F10 |
-| Scan chains | every chain flushed | 4 in the partition and 45 through the whole top, all passing | `make scan-partition`, `scan-slice`, F10 |
-| Flat timing across both levels | setup and hold met | missed in F10: `func` setup -1.4 ps at SS, hold -4.8 ps at FF, `shift` met at SS and FF (hold +3.8 ps at FF); met in F9 (setup +2.5 ps, hold +3.6 ps), which did not sign off | `scripts/flat_timing.tcl`, F10 and F9 |
+| Setup at SS, 5% OCV, core clock 1.203 ns | WNS >= 0 | partition +27.5 ps; top **-4.6 ps** on one endpoint, `scan_in[19]` into `u_part_y0` (see above; F12: +2.3 ps) | F13 |
+| Hold at SS and FF | >= 0 | partition +6.4 ps; top +10.0 ps, `func` and `shift` (F12: +0.6 ps) | F13 |
+| Shift mode at 100 MHz | setup and hold met | partition met (setup +4,474.5 ps); top setup +3,473.8 ps, hold as above | F13 |
+| Fabric clock 2.5 ns, AHB in and out 1.25 ns | met | met | F13 |
+| Clock slew at TT | at most 60 ps | partition 42.4 ps, top 35.3 ps (F10: 58.0 ps); the partitions' clock pins, which sign-off does not judge, at most 24.4 ps at SS, held to 30 ps by the flow (F8: up to 191 ps at SS) | F13 |
+| Port registers' clock arrival | within 5% of the period (60.2 ps) of the mean, every corner | 30.8 ps at worst (F12: 91.0 ps, failed) | F13 |
+| Symbols per polarization per cycle | 4 | 4.000 | bench `workload`, RTL, F5, F8, F10 and F13 netlists |
+| Sample in to symbol out | at most 11 cycles | 10 | bench `workload`, RTL, F5, F8, F10 and F13 netlists |
+| CMA adaptation loop | at most 12 cycles | 11 to the last part in all eight partitions (9 and 10 for parts 0 and 1) | bench `workload`, RTL, F5, F8, F10 and F13 netlists |
+| SLVT instances | 0 | 0 in both final netlists and GDS | `scripts/count_vt.py`, F13 |
+| RVT share of cells | at least 30% | partition 81.8%, top 73.9% of the final netlists (80.2% of the whole GDS) | `scripts/count_vt.py`, F13 |
+| Static IR drop | 0.5% partition, 2.0% top | partition 0.18%, top 0.92% | F13 |
+| Power at the workload (TT) | reported | partition 13.24 mW, whole slice 120.9 mW (SRAM from its typical model, an estimate) | F13 |
+| DRC, LVS | clean | 0 violations, LVS passes, at both levels | F13 |
+| Die area | 8,820 um2 partition, 112,401 um2 top | 8,820 um2 (98 x 90 um), 112,401 um2 (464.16 x 242.16 um) | F13 |
+| Partition utilization | 54% at RTL freeze | 57.5% routed | F13 |
+| Spine routing (review R1) | no overflow | 0 at global route | F13 |
+| Cells | about 214,000 | 251,992 placed (8 x 24,922 + 52,616, of which 4,312 are the top's partition input buffers and 8 its partition clock buffers) | F13 |
+| Top's own cells | 42,000 at synthesis | 37,551 logic cells | sign-off `size`, F13 |
+| Scan chains | every chain flushed | 4 in the partition and 45 through the whole top, all passing | `make scan-partition`, `scan-slice`, F13 |
+| Flat timing across both levels | setup and hold met | met in F13: `func` setup +5.5 ps at SS, hold +7.1 ps at FF, `shift` hold +10.0 ps at FF; met in F12 (setup +9.0 ps, hold +3.4 ps); neither run signed off the top | `scripts/flat_timing.tcl`, F13 and F12 |
 
 ## Threshold voltages
 
 `scripts/count_vt.py` counts every standard cell by Vt, with tap, fill and decap
 cells apart, in each level's final netlist and GDS. The RVT share is taken over
-the standard cells alone, against the floor of 30%. Run F10:
+the standard cells alone, against the floor of 30%. Run F13:
 
 | Level and source | RVT | LVT | SLVT | Standard cells | RVT share | Tap | Fill | Decap |
 |---|---|---|---|---|---|---|---|---|
 | `wleq_partition` final netlist | 20,384 | 4,538 | 0 | 24,922 | 81.8% | not written | not written | not written |
 | `wleq_partition` GDS | 20,384 | 4,538 | 0 | 24,922 | 81.8% | 1,141 | 13,207 | 15,631 |
-| `wleq_slice` final netlist (own cells) | 38,594 | 13,705 | 0 | 52,299 | 73.8% | not written | not written | not written |
-| `wleq_slice` GDS (own cells and eight partitions) | 201,666 | 50,009 | 0 | 251,675 | 80.1% | 18,238 | 137,832 | 233,430 |
+| `wleq_slice` final netlist (own cells) | 38,901 | 13,715 | 0 | 52,616 | 73.9% | not written | not written | not written |
+| `wleq_slice` GDS (own cells and eight partitions) | 201,973 | 50,019 | 0 | 251,992 | 80.2% | 18,238 | 137,806 | 233,267 |
 
 The flow writes its netlists without physical cells, so only the GDS counts
 them. The slice's GDS holds its own cells and eight times the partition's.
@@ -114,23 +125,22 @@ The partition's hold cells are explained and cut from 2,836 to about 1,000
 
 Open (the first item stands in `signoff/pending`):
 
-* Flat timing in a signed-off run. F10 missed it in `func` mode on two paths
-  (setup -1.4 ps at SS behind a partition's hold cell, hold -4.8 ps at FF out
-  of a partition), and commit e453c5d gave the top the margins for both (30 ps
-  of setup margin on the partition clock pins, a 12% early derate on the views'
-  arcs). F12 met flat timing with them in both modes at SS and FF and failed the
-  top's clock check on one port register (see above); the fix of 8c4bdbf has
-  no finished run. `runs/closure.rst`, Runs F10 and F12.
-* The top's hold is thin: F12's sign-off read +0.6 ps at FF after one ECO round.
-  Every repair at the top aims for 10 ps of hold, but the ECO's rerouted wires
-  read worse than its estimate, and the stage stops once nothing is negative.
-* Fixed in F12 and read there: the register clock slew at the top. A register
+* One clean run of a5f89b0 or later that signs off both levels with flat
+  timing met. F12 and F13 each missed by one item at the top (above;
+  `runs/closure.rst`, Runs F12 and F13). F10's two flat misses are closed by
+  the margins of commit e453c5d (30 ps of setup margin on the partition clock
+  pins, a 12% early derate on the views' arcs): F12 and F13 met flat timing.
+* The top's hold margin varies from run to run: F12's sign-off read +0.6 ps at
+  FF after one ECO round, F13's +10.0 ps after two. Every repair at the top aims
+  for 10 ps, but the ECO's rerouted wires can read worse than its estimate, and
+  the stage stops once nothing is negative.
+* Fixed and read in F12 and F13: the register clock slew at the top. A register
   hung directly on a branch net of the tree (F10's
   `u_core_regs.u_request_sync.stable`, 58.0 ps at TT against 60) now gets a
-  buffer of its own, and F12 read 37.6 ps at TT. The ECO stage now upsizes the
-  driver of any net still within 10% of a slew or capacitance limit on the
-  extracted parasitics, which E2's two slew pins needed (probe U1); F12's ECO
-  round had none to upsize.
+  buffer of its own: 37.6 ps at TT in F12, 35.3 ps in F13. The ECO stage now
+  upsizes the driver of any net still within 10% of a slew or capacitance limit
+  on the extracted parasitics, which E2's two slew pins needed (probe U1);
+  neither F12's nor F13's rounds had one to upsize.
 * Weaknesses found and left: the partitions' data inputs see edges up to
   62.5 ps at SS in F10 (726 of 4,312 over the views' 30 ps;
   `scripts/block_input_slew.tcl`, a report that judges nothing), which only flat
