@@ -12,9 +12,11 @@ the Whirligig-WLEQ interface description.
 
 Every figure below names the run it comes from. Run F5 is one ``make signoff``
 from a clean checkout at commit 4115683: both levels built from RTL to GDS by
-the flow, with the sign-off run of each level. Neither level is signed off in F5
-(see Not signed off). Figures from the earlier run F3 are named as such, and
-figures that rest on the SRAM's typical-only model are marked as estimates.
+the flow, with the sign-off run of each level. Neither level is signed off in F5.
+Run F14, one ``make signoff`` from a clean checkout at commit f086014, signs off
+both levels with flat timing met (see Sign-off status); figures from F14 and
+other runs are named as such, and figures that rest on the SRAM's typical-only
+model are marked as estimates.
 
 Outline and floorplan
 ---------------------
@@ -596,8 +598,17 @@ decap cells come in both implants, and every tap is RVT. The partition has fewer
 cells than in run F3 (26,406) because its hold repair now uses the kit's HB
 delay cells, which are RVT, in place of chains of BUFx2.
 
-Not signed off
---------------
+Sign-off status
+---------------
+
+Run F14 (commit f086014, the flow of a5f89b0) gives SIGNOFF PASS at both levels
+from one clean ``make signoff``: the partition with setup +27.5 ps at SS and
+hold +6.4 ps at FF, the slice with setup +7.6 ps at SS, hold +10.0 ps at FF,
+clock slew 35.3 ps at TT, the port registers within 30.8 ps of their mean clock
+arrival and a static drop of 0.92%. Flat timing of both levels is met in both
+modes at SS and FF (``func`` setup +7.6 ps at SS, hold +7.1 ps at FF; ``shift``
+hold +10.0 ps at FF). Both levels' figures in ``runs/signoff.csv`` are recorded
+from F14's layout. The runs before it, from F5 on, are summarized below.
 
 Run F6 (commit f704089) closed the ``test_mode`` items below: the port has its
 buffer and ``shift`` hold passes. It left setup at -0.9 ps on one endpoint and
@@ -625,15 +636,15 @@ and F13 (commit 8c4bdbf) sign off the partition and meet flat timing in both
 modes at SS and FF, and each fails the slice on one item: F12 the clock check,
 on a port register clocked 91 ps after the mean (fixed in 8c4bdbf), and F13
 setup by 4.6 ps on ``scan_in[19]`` into ``u_part_y0``, which the flow timed
-from another reference register than sign-off's (fixed in a5f89b0, not yet
-run). No single run has yet signed off both levels with flat timing met.
+from another reference register than sign-off's (fixed in a5f89b0, which F14
+ran).
 
 The partition passes its sign-off. F5's own run failed only the record, since
 its wire length (121,830 um) had moved further from run F4's recorded figure
 than the record allows. The figures were recorded again from F5's layout, and
 the run that followed gave SIGNOFF PASS.
 
-The slice fails its F5 run. Every item below is open in ``signoff/pending``.
+The slice fails its F5 run, on the items below, all closed since (F6 to F8).
 
 .. list-table::
    :header-rows: 1

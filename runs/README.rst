@@ -333,6 +333,36 @@ extraction, except where a sign-off run is named.
      - 0
      - 0
      - 70.4%, 52,616 placed cells, IR drop 0.92%, 120.86 mW, clock slew 35.3 ps at TT, port registers within 30.8 ps of their mean; flat met in both modes at SS and FF (setup +5.5, hold +7.1 at FF)
+   * - F14
+     - f086014
+     - wleq_partition
+     - GDS, clean ``make signoff``, SIGNOFF PASS (the layout of F10)
+     - +27.5 (sign-off)
+     - 0
+     - +6.4 (sign-off, FF)
+     - 0
+     - 0
+     - 57.5%, 24,922 placed cells, 13.24 mW, wire 120,202 um; figures recorded
+   * - F14
+     - f086014
+     - wleq_slice
+     - GDS after two ECO rounds, clean ``make signoff``, SIGNOFF PASS (30 checks), every project script passing
+     - +7.6 (sign-off; flow +7.6)
+     - 0
+     - +10.0 (sign-off, FF)
+     - 0
+     - 0
+     - 70.4%, 52,616 placed cells, IR drop 0.92%, 120.86 mW, clock slew 35.3 ps at TT, port registers within 30.8 ps of their mean; flat met in both modes at SS and FF (setup +7.6, hold +7.1 at FF); figures recorded
+   * - A2
+     - f086014
+     - wleq_slice
+     - probe: the ECO stage of a5f89b0 on F13's routed database (4 threads), stopped in round 1's route once F14 had reached the same stage
+     - -24.6 before round 1
+     - -79.3
+     - +0.2
+     - not routed again
+     - not routed again
+     - round 1 saw six setup endpoints, ``scan_in[19]`` among them, where F13's saw five (TNS -75.9)
    * - A1
      - a5f89b0
      - wleq_slice
@@ -409,7 +439,7 @@ levels, the trial global route and the partition's trial clock tree
 (trial-placement.rst), the first full pass to GDS and sign-off
 (full-pass.rst), the partition's hold buffers (hold-buffers.rst), the top's power
 grid for static drop (ir-grid.rst), the closure of the top with trials K1, B1, S1, L1 and E2,
-probes U1, Q1, Q2 and A1, and the clean runs F5 to F13 (closure.rst), and the ECO stage on F3's routed
+probes U1, Q1, Q2, A1 and A2, and the clean runs F5 to F14 (closure.rst), and the ECO stage on F3's routed
 top and its rounds (eco.rst).
 
 Pictures

@@ -11,35 +11,24 @@ and holds an AHB-Lite register slave on its own fabric clock.
 
 ![wleq_slice after routing](runs/images/wleq_slice_final.png)
 
-The design is **not signed off as a whole**: no single run has yet given
-sign-off at both levels with flat timing met. The last two runs
-(`runs/closure.rst`), each one `make signoff` from a clean checkout with an
-empty build folder, both gave **SIGNOFF PASS** for `wleq_partition` (29 checks,
-the lock and the record compared) and met flat timing (`scripts/flat_timing.tcl`)
-in both modes at SS and FF, and each failed `wleq_slice` on one item that the
-flow did not see:
+The design is **signed off at both levels**. Run F14 (`runs/closure.rst`), one
+`make signoff` from a clean checkout of commit f086014 with an empty build
+folder, gave **SIGNOFF PASS** for `wleq_partition` (29 checks) and for
+`wleq_slice` (30 checks), each with the lock and the record compared, met flat
+timing across both levels (`scripts/flat_timing.tcl`) in both modes at SS and
+FF, and passed every project script: `signoff: 20 passed, 0 failed`. The top's
+setup margin is +7.6 ps at SS and its hold margin +10.0 ps at FF; flat hold is
++7.1 ps at FF. Both levels' figures in `runs/signoff.csv` were recorded from
+F14's layout, and `signoff run --release` against that record then gave SIGNOFF
+PASS at both levels.
 
-* F12 (commit 2e8693b): the clock check, on one port register
-  (`u_symbol_output.far_data[80]`) that the clock tree stage had put behind a
-  buffer of its own, 91 ps after the port registers' mean arrival at SS (limit
-  60.2 ps). Fixed in 8c4bdbf: such a register moves to a nearer leaf of the
-  same depth.
-* F13 (commit 8c4bdbf): setup, -4.6 ps at SS on one endpoint, `scan_in[19]` into
-  `u_part_y0`. The port budgets count from the register nearest the mean clock
-  arrival, which the SDC picks when it is read; the flow's ECO and final stages
-  read the SDC before the extracted parasitics, picked another register, and
-  read the path at +11.6 ps. Fixed in a5f89b0, which reads the SDC again once
-  the parasitics stand (probe A1: -3.5 ps on F13's final database, where
-  sign-off reads -4.6 ps). No run of a5f89b0 has been made.
-
-F13's top otherwise read hold +10.0 ps, clock slew 35.3 ps at TT, the port
-registers within 30.8 ps of their mean, and flat timing `func` setup +5.5 ps at
-SS and hold +7.1 ps at FF. Flat timing and the top's sign-off stand in
-`signoff/pending` until one run gives both. Earlier runs: F10 signed off both
-levels (the top once its record was taken from it) and missed flat timing by
-1.4 ps of setup and 4.8 ps of hold; F8 signed off both levels and missed flat
-timing by 4.5 ps of setup; F9 met flat timing and failed sign-off on two faults
-fixed before F10.
+Earlier runs each missed by one item: F13 (commit 8c4bdbf) failed the top's
+setup by 4.6 ps on `scan_in[19]`, which the flow's ECO had timed from another
+reference register than sign-off's (fixed in a5f89b0: the ECO rounds and the
+final stage read the SDC again once the extracted parasitics stand); F12 failed
+the top's clock check on one port register put late by the clock tree stage
+(fixed in 8c4bdbf); F10 signed off both levels and missed flat timing by 1.4 ps
+of setup and 4.8 ps of hold (closed by the margins of e453c5d).
 
 The RTL is **frozen** (see the specification, RTL freeze). A later RTL change
 needs a reason from a report, a review or a failing test, and the one made since
@@ -48,46 +37,46 @@ the partition and 464.16 x 242.16 um for the top (1.92:1, 112,401 um2).
 
 ## Targets and results
 
-Every figure comes from run F13, one `make signoff` from a clean checkout of
-commit 8c4bdbf with an empty build folder (`runs/closure.rst`), unless another
+Every figure comes from run F14, one `make signoff` from a clean checkout of
+commit f086014 with an empty build folder (`runs/closure.rst`), unless another
 run is named. Timing is sign-off's, with extracted parasitics and 5% OCV.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Setup at SS, 5% OCV, core clock 1.203 ns | WNS >= 0 | partition +27.5 ps; top **-4.6 ps** on one endpoint, `scan_in[19]` into `u_part_y0` (see above; F12: +2.3 ps) | F13 |
-| Hold at SS and FF | >= 0 | partition +6.4 ps; top +10.0 ps, `func` and `shift` (F12: +0.6 ps) | F13 |
-| Shift mode at 100 MHz | setup and hold met | partition met (setup +4,474.5 ps); top setup +3,473.8 ps, hold as above | F13 |
-| Fabric clock 2.5 ns, AHB in and out 1.25 ns | met | met | F13 |
-| Clock slew at TT | at most 60 ps | partition 42.4 ps, top 35.3 ps (F10: 58.0 ps); the partitions' clock pins, which sign-off does not judge, at most 24.4 ps at SS, held to 30 ps by the flow (F8: up to 191 ps at SS) | F13 |
-| Port registers' clock arrival | within 5% of the period (60.2 ps) of the mean, every corner | 30.8 ps at worst (F12: 91.0 ps, failed) | F13 |
-| Symbols per polarization per cycle | 4 | 4.000 | bench `workload`, RTL, F5, F8, F10 and F13 netlists |
-| Sample in to symbol out | at most 11 cycles | 10 | bench `workload`, RTL, F5, F8, F10 and F13 netlists |
-| CMA adaptation loop | at most 12 cycles | 11 to the last part in all eight partitions (9 and 10 for parts 0 and 1) | bench `workload`, RTL, F5, F8, F10 and F13 netlists |
-| SLVT instances | 0 | 0 in both final netlists and GDS | `scripts/count_vt.py`, F13 |
-| RVT share of cells | at least 30% | partition 81.8%, top 73.9% of the final netlists (80.2% of the whole GDS) | `scripts/count_vt.py`, F13 |
-| Static IR drop | 0.5% partition, 2.0% top | partition 0.18%, top 0.92% | F13 |
-| Power at the workload (TT) | reported | partition 13.24 mW, whole slice 120.9 mW (SRAM from its typical model, an estimate) | F13 |
-| DRC, LVS | clean | 0 violations, LVS passes, at both levels | F13 |
-| Die area | 8,820 um2 partition, 112,401 um2 top | 8,820 um2 (98 x 90 um), 112,401 um2 (464.16 x 242.16 um) | F13 |
-| Partition utilization | 54% at RTL freeze | 57.5% routed | F13 |
-| Spine routing (review R1) | no overflow | 0 at global route | F13 |
-| Cells | about 214,000 | 251,992 placed (8 x 24,922 + 52,616, of which 4,312 are the top's partition input buffers and 8 its partition clock buffers) | F13 |
-| Top's own cells | 42,000 at synthesis | 37,551 logic cells | sign-off `size`, F13 |
-| Scan chains | every chain flushed | 4 in the partition and 45 through the whole top, all passing | `make scan-partition`, `scan-slice`, F13 |
-| Flat timing across both levels | setup and hold met | met in F13: `func` setup +5.5 ps at SS, hold +7.1 ps at FF, `shift` hold +10.0 ps at FF; met in F12 (setup +9.0 ps, hold +3.4 ps); neither run signed off the top | `scripts/flat_timing.tcl`, F13 and F12 |
+| Setup at SS, 5% OCV, core clock 1.203 ns | WNS >= 0 | partition +27.5 ps; top +7.6 ps (F13: -4.6 ps on `scan_in[19]`, now +8.7 ps) | F14 |
+| Hold at SS and FF | >= 0 | partition +6.4 ps; top +10.0 ps, `func` and `shift` (F12: +0.6 ps) | F14 |
+| Shift mode at 100 MHz | setup and hold met | partition met (setup +4,474.5 ps); top setup +3,474.5 ps, hold as above | F14 |
+| Fabric clock 2.5 ns, AHB in and out 1.25 ns | met | met | F14 |
+| Clock slew at TT | at most 60 ps | partition 42.4 ps, top 35.3 ps (F10: 58.0 ps); the partitions' clock pins, which sign-off does not judge, at most 24.4 ps at SS, held to 30 ps by the flow (F8: up to 191 ps at SS) | F14 |
+| Port registers' clock arrival | within 5% of the period (60.2 ps) of the mean, every corner | 30.8 ps at worst (F12: 91.0 ps, failed) | F14 |
+| Symbols per polarization per cycle | 4 | 4.000 | bench `workload`, RTL, F5, F8, F10, F13 and F14 netlists |
+| Sample in to symbol out | at most 11 cycles | 10 | bench `workload`, RTL, F5, F8, F10, F13 and F14 netlists |
+| CMA adaptation loop | at most 12 cycles | 11 to the last part in all eight partitions (9 and 10 for parts 0 and 1) | bench `workload`, RTL, F5, F8, F10, F13 and F14 netlists |
+| SLVT instances | 0 | 0 in both final netlists and GDS | `scripts/count_vt.py`, F14 |
+| RVT share of cells | at least 30% | partition 81.8%, top 73.9% of the final netlists (80.2% of the whole GDS) | `scripts/count_vt.py`, F14 |
+| Static IR drop | 0.5% partition, 2.0% top | partition 0.18%, top 0.92% | F14 |
+| Power at the workload (TT) | reported | partition 13.24 mW, whole slice 120.9 mW (SRAM from its typical model, an estimate) | F14 |
+| DRC, LVS | clean | 0 violations, LVS passes, at both levels | F14 |
+| Die area | 8,820 um2 partition, 112,401 um2 top | 8,820 um2 (98 x 90 um), 112,401 um2 (464.16 x 242.16 um) | F14 |
+| Partition utilization | 54% at RTL freeze | 57.5% routed | F14 |
+| Spine routing (review R1) | no overflow | 0 at global route | F14 |
+| Cells | about 214,000 | 251,992 placed (8 x 24,922 + 52,616, of which 4,312 are the top's partition input buffers and 8 its partition clock buffers) | F14 |
+| Top's own cells | 42,000 at synthesis | 37,551 logic cells | sign-off `size`, F14 |
+| Scan chains | every chain flushed | 4 in the partition and 45 through the whole top, all passing | `make scan-partition`, `scan-slice`, F14 |
+| Flat timing across both levels | setup and hold met | met: `func` setup +7.6 ps at SS, hold +7.1 ps at FF; `shift` hold +10.0 ps at FF, setup +3,474.5 ps at SS | `scripts/flat_timing.tcl`, F14 |
 
 ## Threshold voltages
 
 `scripts/count_vt.py` counts every standard cell by Vt, with tap, fill and decap
 cells apart, in each level's final netlist and GDS. The RVT share is taken over
-the standard cells alone, against the floor of 30%. Run F13:
+the standard cells alone, against the floor of 30%. Run F14:
 
 | Level and source | RVT | LVT | SLVT | Standard cells | RVT share | Tap | Fill | Decap |
 |---|---|---|---|---|---|---|---|---|
 | `wleq_partition` final netlist | 20,384 | 4,538 | 0 | 24,922 | 81.8% | not written | not written | not written |
 | `wleq_partition` GDS | 20,384 | 4,538 | 0 | 24,922 | 81.8% | 1,141 | 13,207 | 15,631 |
-| `wleq_slice` final netlist (own cells) | 38,901 | 13,715 | 0 | 52,616 | 73.9% | not written | not written | not written |
-| `wleq_slice` GDS (own cells and eight partitions) | 201,973 | 50,019 | 0 | 251,992 | 80.2% | 18,238 | 137,806 | 233,267 |
+| `wleq_slice` final netlist (own cells) | 38,900 | 13,716 | 0 | 52,616 | 73.9% | not written | not written | not written |
+| `wleq_slice` GDS (own cells and eight partitions) | 201,972 | 50,020 | 0 | 251,992 | 80.2% | 18,238 | 137,806 | 233,267 |
 
 The flow writes its netlists without physical cells, so only the GDS counts
 them. The slice's GDS holds its own cells and eight times the partition's.
@@ -117,30 +106,33 @@ its twelve test cases; the RTL of both levels, frozen; the testbench, which
 passes every run against the model with AHB protocol checks; coverage and
 mutants at both levels, in CI; the four-state reset run; the scan shift
 simulation of both levels; the flow from RTL to GDS at both levels with its ECO
-stage; the sign-off of both levels (F8, and F10 with the top's record taken from it); and at the top every class that F3 missed
-(setup, `func` hold, clock slew, slew, port buffers at the AHB ports, IR drop),
-with the `scan_out` slew pins of F6 and F7, and its figures in `runs/signoff.csv`.
+stage; the sign-off of both levels with flat timing met in one clean run (F14),
+with both levels' figures in `runs/signoff.csv` recorded from it; and at the
+top every class that F3 missed (setup, `func` hold, clock slew, slew, port
+buffers at the AHB ports, IR drop, flat timing), with the `scan_out` slew pins
+of F6 and F7.
 The partition's hold cells are explained and cut from 2,836 to about 1,000
 (`runs/hold-buffers.rst`).
 
-Open (the first item stands in `signoff/pending`):
+Open (none is a sign-off item; `signoff/pending` was removed once F14 closed
+its last row, flat timing):
 
-* One clean run of a5f89b0 or later that signs off both levels with flat
-  timing met. F12 and F13 each missed by one item at the top (above;
-  `runs/closure.rst`, Runs F12 and F13). F10's two flat misses are closed by
-  the margins of commit e453c5d (30 ps of setup margin on the partition clock
-  pins, a 12% early derate on the views' arcs): F12 and F13 met flat timing.
 * The top's hold margin varies from run to run: F12's sign-off read +0.6 ps at
-  FF after one ECO round, F13's +10.0 ps after two. Every repair at the top aims
-  for 10 ps, but the ECO's rerouted wires can read worse than its estimate, and
+  FF after one ECO round, F13's and F14's +10.0 ps after two. Every repair at
+  the top aims for 10 ps, but the ECO's rerouted wires can read worse than its estimate, and
   the stage stops once nothing is negative.
-* Fixed and read in F12 and F13: the register clock slew at the top. A register
+* The top's setup margin is small: +7.6 ps at SS in F14, from
+  `u_tap_engine_y.step_shift[0]` to a tap accumulator, with `scan_in[19]` next
+  at +8.7 ps. An ECO round repairs
+  setup to a margin of 5 ps and runs only while something is negative, so a
+  later change anywhere in the top will likely need its rounds again.
+* Fixed and read in F12 to F14: the register clock slew at the top. A register
   hung directly on a branch net of the tree (F10's
   `u_core_regs.u_request_sync.stable`, 58.0 ps at TT against 60) now gets a
-  buffer of its own: 37.6 ps at TT in F12, 35.3 ps in F13. The ECO stage now
+  buffer of its own: 37.6 ps at TT in F12, 35.3 ps in F13 and F14. The ECO stage now
   upsizes the driver of any net still within 10% of a slew or capacitance limit
   on the extracted parasitics, which E2's two slew pins needed (probe U1);
-  neither F12's nor F13's rounds had one to upsize.
+  none of F12's, F13's or F14's rounds had one to upsize.
 * Weaknesses found and left: the partitions' data inputs see edges up to
   62.5 ps at SS in F10 (726 of 4,312 over the views' 30 ps;
   `scripts/block_input_slew.tcl`, a report that judges nothing), which only flat
@@ -222,6 +214,6 @@ of its inputs changes.
 | `constraints/` | SDC by level and mode |
 | `flow/` | Yosys and OpenROAD scripts, one for each stage, and each level's settings |
 | `scripts/` | platform set-up without SLVT, Vt count, floorplan check, reset run, CI |
-| `signoff/` | sign-off configurations, the locked limits and the pending list |
+| `signoff/` | sign-off configurations and the locked limits |
 | `doc/` | specification, interface description, review table, integration notes |
 | `runs/` | table of runs, run records and pictures |
