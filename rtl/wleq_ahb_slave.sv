@@ -10,7 +10,7 @@ module wleq_ahb_slave
   import wleq_pkg::*;
 (
   input  logic                fabric_clk,
-  input  logic                fabric_reset,
+  input  logic                fabric_rst_sync_n,
   input  logic                scan_en,
 
   // Word addresses, and no register is wider than 20 bits
@@ -34,6 +34,21 @@ module wleq_ahb_slave
   input  logic [31:0]         read_data,
   input  logic                core_reset_n
 );
+
+  // Fabric reset pipeline
+  // The reset synchronizer's clear acts at any point of the cycle, so its
+  // output passes two registers before any logic or clock-gate enable here
+  // uses it, and the whole fabric side enters reset on one timed edge.
+  logic fabric_rst_early_n;
+  logic slave_rst_n;
+  logic fabric_reset;
+
+  always_ff @(posedge fabric_clk) begin
+    fabric_rst_early_n <= fabric_rst_sync_n;
+    slave_rst_n <= fabric_rst_early_n;
+  end
+
+  assign fabric_reset = ~slave_rst_n;
 
   // Synchronizers from the core domain
   logic acknowledge_seen;
@@ -135,19 +150,19 @@ module wleq_ahb_slave
   end
 
   // Transfer accepted in reset
-  // The bus master leaves reset on the pin, two edges before this slave, so
+  // The bus master leaves reset on the pin, four edges before this slave, so
   // an address phase taken in that gap is kept here and ended with ERROR.
   // The flip-flop has no reset because the reset is still active when it
-  // loads. It is cleared once hready has been low at three edges in a row in
+  // loads. It is cleared once hready has been low at five edges in a row in
   // reset. That drops a data phase left open by the reset, and the power-up
-  // value, but never a transfer taken in the last two edges of the reset.
+  // value, but never a transfer taken in the last five edges of the reset.
   logic       stalled;
-  logic [1:0] stall_history;
+  logic [3:0] stall_history;
 
   assign stalled = fabric_reset & ~hready;
 
   always_ff @(posedge fabric_clk) begin
-    stall_history <= {stall_history[0], stalled};
+    stall_history <= {stall_history[2:0], stalled};
     pending <= (hsel & htrans[1] & hready) | (pending & ~hready & ~(stalled & (&stall_history)));
   end
 

@@ -71,9 +71,8 @@ module wleq_slice
 
   assign core_reset = ~top_rst_n;
 
-  // Fabric reset
+  // Fabric reset, retimed in the slave before its logic uses it
   logic fabric_rst_sync_n;
-  logic fabric_reset;
 
   wleq_reset_sync u_fabric_reset_sync (
     .clk(fabric_clk),
@@ -81,8 +80,6 @@ module wleq_slice
     .test_mode(test_mode),
     .rst_sync_n(fabric_rst_sync_n)
   );
-
-  assign fabric_reset = ~fabric_rst_sync_n;
 
   // Window distribution
   logic                     x_win_valid;
@@ -474,7 +471,7 @@ module wleq_slice
 
   wleq_ahb_slave u_ahb_slave (
     .fabric_clk(fabric_clk),
-    .fabric_reset(fabric_reset),
+    .fabric_rst_sync_n(fabric_rst_sync_n),
     .scan_en(scan_en),
     .hsel(hsel),
     .haddr(haddr),
