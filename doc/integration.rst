@@ -273,7 +273,7 @@ a reset pin is low.
 The core reset must outlast the error return (see below). The carrier recovery
 may send an error up to 2,000 cycles after its symbols, and an error from before
 the reset must meet the core still in reset, or its tag could match a window
-taken since. 1,998 cycles would be enough, and 2,048 leaves a margin.
+taken since. 1,999 cycles would be enough, and 2,048 leaves a margin.
 
 Counting rising edges of the pin's own clock after the pin changes:
 
@@ -301,12 +301,13 @@ are bypassed and the tester drives the resets directly.
 Error-return delay
 ------------------
 
-In decision-directed mode the carrier recovery returns the error of each window
-with the window's tag. For symbols presented on ``sym_data`` in cycle ``s`` the
-error transfer must be presented in a cycle ``m`` with ``s <= m <= s + 2000``,
-that is within 2.406 us. Later errors may be refused (the ``DROP_X`` and
-``DROP_Y`` counters count them) or, across a core reset, taken with the wrong
-window. In constant-modulus and radius-directed modes the error port is ignored.
+In decision-directed mode the carrier recovery returns the error of each window with
+the window's tag. For symbols presented on ``sym_data`` in cycle ``s`` the error
+transfer must be presented in a cycle ``m`` with ``s <= m <= s + 2000``, that is
+within 2.406 us. Later errors may be refused (the ``DROP_X`` and ``DROP_Y`` counters
+count them) or, across a core reset, taken with the wrong window. An update tag's
+error presented within three cycles of an accepted one is refused. In
+constant-modulus and radius-directed modes the error port is ignored.
 
 Port timing budgets
 -------------------

@@ -115,7 +115,8 @@ The carrier recovery must return the error of a window no later than 2,000 cycle
 after the window's symbols. For symbols presented on ``sym_data`` in cycle ``s``,
 the transfer on ``err_valid``, ``err_tag`` and ``err_data`` is presented in a
 cycle ``m`` with ``s <= m <= s + 2000``. The core reset's minimum length rests on
-this bound (see Resets).
+this bound (see Resets). An update tag's error presented within three cycles of
+an accepted one is refused.
 
 Partition ports
 ---------------
@@ -294,15 +295,15 @@ cycle until it completes. The fabric side works at each edge in this order:
    request is dropped and the transfer completes: ``hreadyout`` is high for one
    cycle with ``hresp`` low and, for a read, ``hrdata`` holding the value.
 
-The core side carries the access out at the third core edge after the request
-rises (two synchronizer edges and the acting edge): a write loads the register at
-that edge, a read takes the value the register held just before it, and the
-acknowledge rises at that edge. The acknowledge falls at the third core edge after
-the request falls. The synchronized core reset and acknowledge reach the fabric
-side through two flip-flops each, so the fabric logic sees a change at its second
-edge after it. ``hrdata`` is zero in every cycle other than the completing cycle
-of a read. Where two edges of the clocks coincide, each side sees the other's
-value from before the edge.
+The core side carries the access out at the third core edge after the request rises
+(two synchronizer edges and the acting edge): a write loads the register at that
+edge, a read takes the value the register held just before it, and the acknowledge
+rises at that edge. The acknowledge falls at the third core edge after the request
+falls. The synchronized core reset and acknowledge reach the fabric side through two
+flip-flops each, so the fabric logic acts on a change at its third edge after it
+(two synchronizer edges and the acting edge). ``hrdata`` is zero in every cycle
+other than the completing cycle of a read. Where two edges of the clocks coincide,
+each side sees the other's value from before the edge.
 
 Where requests meet
 -------------------
@@ -344,8 +345,9 @@ Where requests meet
      - ERROR. A write that the core side carried out before its reset is undone by
        that reset.
    * - Core reset alone during traffic
-     - Symbols already in flight may appear up to the 3rd edge after the pin
-       falls, then ``sym_valid`` stays low. Taps, registers and counters reset.
+     - Symbols already in flight may be presented up to the cycle that ends
+       with the 4th edge after the pin falls, then ``sym_valid`` stays low. Taps,
+       registers and counters reset.
    * - Fabric reset alone during a core access
      - The slave returns to idle and gives the open transfer no response. A
        raised request may still be carried out once by the core side. The next
@@ -387,9 +389,9 @@ After ``core_rst_n`` falls, the core domain is in reset from the 4th edge. After
 ``core_rst_n`` rises, the first window taken is the one presented in the cycle that
 ends with the 6th rising edge of ``core_clk``, and the first error transfer taken
 is also the one presented in that cycle. Symbols from before the reset are
-presented up to the cycle that ends with the 3rd edge after the pin falls, so
-their errors come by the cycle that ends with the 2,003rd edge. With the pin low
-for at least 1,998 cycles, that is no later than the 5th edge after it rises, and
+presented up to the cycle that ends with the 4th edge after the pin falls, so
+their errors come by the cycle that ends with the 2,004th edge. With the pin low
+for at least 1,999 cycles, that is no later than the 5th edge after it rises, and
 every one of them meets the core in reset and is ignored. The minimum of 2,048
 cycles leaves a margin over that.
 

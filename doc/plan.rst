@@ -146,7 +146,8 @@ that is narrowed saturates to its range. ``sat_N`` clamps to
      - 12 bits
    * - step
      - ``D_i = (G_i * 256) >>> mu``, with ``mu`` the polarization's step shift (0 to 15)
-     - 20 bits, exact
+     - 20 bits, exact for ``mu`` up to 8; above 8 the low bits are dropped
+       without rounding
    * - accumulator
      - ``A_i = sat20(A_i + D_i)``
      - 21 bits
@@ -330,15 +331,15 @@ the gradient (divide by 8), the four positions (times 4), the step
 (``256 / 2^mu``) and the accumulator scale (``2^-18`` per LSB), one update moves
 the tap by
 
-    dh' = -dh * y^2 * P / 2^(21 + mu)
+    dh' = -dh * y^2 * P / 2^(20 + mu)
 
 where ``y^2`` is the mean square of one symbol component (about ``radius0 / 2``)
 and ``P`` is the sum of ``x^2`` over the twenty inputs of the row. For an LMS
-loop with a delay of ``D`` updates the gain ``g = y^2 P / 2^(21 + mu)`` must stay
+loop with a delay of ``D`` updates the gain ``g = y^2 P / 2^(20 + mu)`` must stay
 below ``2 sin(pi / (4D + 2))``, which is 2 without delay and 1 for ``D`` = 1. The
 largest stable step is therefore the smallest ``mu`` with
 
-    2^mu > radius0 * P / 2^22
+    2^mu > radius0 * P / 2^21
 
 For example, samples with an RMS of 10 on each component give ``P`` = 2000, and
 with ``radius0`` = 4608 (symbols at an RMS of 48) the gain is 4.4 / 2^mu, so
@@ -391,26 +392,25 @@ partition's window register loaded, or 0 before any window. A rejected update ta
 is dropped: ``err_dropped`` pulses at DD edge 1 and the cluster's drop counter
 counts it.
 
-The windows still in the filter pipeline are those that the window register
-loaded at DD edge 0 or at one of the three edges before it. They have not yet
-reached the partition symbol register, so their symbols cannot have left the
-slice. Counting windows rather than cycles keeps the rule right for any pattern
-of ``win_valid``. For example, with one window in eight, window 64 loads the
-window register at edge ``p`` and an error for it returns 40 cycles later. By
-then ``next_seq`` is 69 and no window is in flight, so its age of 5 is accepted.
-At full rate four windows are in flight and the smallest accepted age is 5. The
-upper bound
-keeps the read clear of the rewrite of the same word 2048 windows later. The
-bound on windows since reset keeps the read away from words not written since
-the core reset (a tag of 8 or 992 is refused until that many windows have been
-taken since the reset). It cannot tell a tag from before the reset from a new
-one of the same number, so errors from before a core reset are kept out by the
-reset's length instead (see Resets). The three-cycle rule
-keeps reads at least four cycles apart, so a postponed history write waits at
-most one cycle. At full rate these rules refuse no error that the carrier
-recovery presents between 0 and 2028 cycles after the cycle in which its symbols
-were presented. The carrier recovery must stay within 2,000 cycles (Whirligig-WLEQ
-interface, Top ports).
+The windows still in the filter pipeline are those that the window register loaded
+at DD edge 0 or at one of the three edges before it. They have not yet reached the
+partition symbol register, so their symbols cannot have left the slice. Counting
+windows rather than cycles keeps the rule right for any pattern of ``win_valid``.
+For example, with one window in eight, window 64 loads the window register at edge
+``p`` and an error for it returns 40 cycles later. By then ``next_seq`` is 69 and no
+window is in flight, so its age of 5 is accepted. At full rate four windows are in
+flight and the smallest accepted age is 5. The upper bound keeps the read clear of
+the rewrite of the same word 2048 windows later. The bound on windows since reset
+keeps the read away from words not written since the core reset (a tag of 8 or 992
+is refused until that many windows have been taken since the reset). It cannot tell
+a tag from before the reset from a new one of the same number, so errors from before
+a core reset are kept out by the reset's length instead (see Resets). The
+three-cycle rule keeps reads at least four cycles apart, so a postponed history
+write waits at most one cycle. At full rate, with the errors of update tags
+presented at least four cycles apart (a fixed return latency gives eight), these
+rules refuse no error that the carrier recovery presents between 0 and 2028 cycles
+after the cycle in which its symbols were presented. The carrier recovery must stay
+within 2,000 cycles (Whirligig-WLEQ interface, Top ports).
 
 With ``err_valid`` low, or in CMA and RDE modes, the error port is ignored.
 
@@ -490,8 +490,8 @@ enters and leaves reset on the same edge. Counting the rising edges of
 ``core_clk`` after the pin changes:
 
 * after ``core_rst_n`` falls, registers load their reset values from the 4th
-  edge on, so windows presented up to the 3rd edge are still taken and symbols
-  still in flight may appear until then;
+  edge on, so windows presented up to the 3rd edge are still taken, and symbols
+  still in flight may be presented up to the cycle that ends with the 4th edge;
 * after ``core_rst_n`` rises, the logic leaves reset at the 6th edge, and the
   window presented in the cycle that ends with that edge is the first one taken.
 
@@ -516,15 +516,15 @@ it (three fabric edges) and the drop of a pending request, so no request from
 before either reset survives it.
 
 ``core_rst_n`` must be held low for at least 2,048 core cycles (2.464 us), because
-the core reset must also outlast the error return. The carrier recovery may
-present an error up to 2,000 cycles after its symbols. If the reset were
-shorter, an error from before it could carry a tag that matches a window taken
-since the reset. It would then pass the age rules and update the taps with the
-wrong window, for example an error returned 200 cycles after its symbols across
-a 50-cycle reset. The last symbols from before the reset are presented up to the
-3rd edge after the pin falls, and the error port takes errors again from the 6th
-edge after it rises. So 1,998 cycles would be enough for every error from before
-the reset to meet the core in reset and be ignored, and 2,048 leaves a margin.
+the core reset must also outlast the error return. The carrier recovery may present
+an error up to 2,000 cycles after its symbols. If the reset were shorter, an error
+from before it could carry a tag that matches a window taken since the reset. It
+would then pass the age rules and update the taps with the wrong window, for example
+an error returned 200 cycles after its symbols across a 50-cycle reset. The last
+symbols from before the reset are presented up to the cycle that ends with the 4th
+edge after the pin falls, and the error port takes errors again from the 6th edge
+after it rises. So 1,999 cycles would be enough for every error from before the
+reset to meet the core in reset and be ignored, and 2,048 leaves a margin.
 
 Clock gating and scan
 ---------------------
