@@ -141,6 +141,43 @@ def test_register_access_timing():
     assert act_edge == slice_model.first_core_edge_after(request_time) + 2
 
 
+def run_fabric_reset(taken_edge=None):
+    """fabric_rst_n low from 400 ps before fabric edge 30 to the cycle before edge 45, hready following
+    hreadyout but for an address phase taken at taken_edge; fabric outputs by edge."""
+    slice_model = model.Slice(1500, 1700)
+    slice_model.set_reset(40400, core_level=1, fabric_level=1)
+    slice_model.set_reset(slice_model.fabric_time(30) - 400, fabric_level=0)
+    slice_model.set_reset(slice_model.fabric_time(44) + 1000, fabric_level=1)
+    outputs = {}
+    while slice_model.fabric_edge < 60:
+        for domain, edge, out in slice_model.advance():
+            if domain == "fabric":
+                outputs[edge] = out
+                inputs = FabricInputs(hready=out.hreadyout)
+                if edge + 1 == taken_edge:
+                    inputs = FabricInputs(hsel=1, haddr=0x004, htrans=2, hwrite=1, hready=1)
+                slice_model.fabric_inputs = inputs
+    return slice_model, outputs
+
+
+def test_fabric_reset_timing():
+    # In reset from the 3rd edge after the fall to the 4th after the rise
+    slice_model, outputs = run_fabric_reset()
+    assert ("reset", 32) in slice_model.fabric.log
+    assert [outputs[edge].hreadyout for edge in range(29, 51)] == [1] * 3 + [0] * 17 + [1] * 2
+
+
+def test_fabric_transfer_taken_in_reset():
+    # Taken at the last edge before the rise, ended with ERROR after the 5th edge
+    _, outputs = run_fabric_reset(44)
+    responses = [(outputs[edge].hreadyout, outputs[edge].hresp) for edge in range(48, 52)]
+    assert responses == [(0, 0), (0, 1), (1, 1), (1, 0)]
+    # One edge earlier, hready is low at five edges in reset and the record is cleared
+    _, outputs = run_fabric_reset(43)
+    responses = [(outputs[edge].hreadyout, outputs[edge].hresp) for edge in range(48, 51)]
+    assert responses == [(0, 0), (1, 0), (1, 0)]
+
+
 def run_dd_gapped(error_delay, windows, extra=None):
     """DD mode, one window in eight cycles; every symbol's errors come back error_delay cycles after it,
     or never if error_delay is None."""

@@ -555,7 +555,7 @@ class CoreDomain:
 
 
 WAIT, ERROR_FIRST, ERROR_SECOND, IDLE, ZERO_WAIT, DONE, RELEASE = range(7)
-STALL_CLEAR_EDGES = 3
+STALL_CLEAR_EDGES = 5
 
 
 class FabricDomain:
@@ -564,6 +564,7 @@ class FabricDomain:
     def __init__(self):
         self.pin = 0
         self.reset_sync = [0, 0]
+        self.reset_pipe = [0, 0]
         self.core_reset_sync = [0, 0]
         self.acknowledge_sync = [0, 0]
         self.address_word = 0
@@ -584,7 +585,7 @@ class FabricDomain:
         return (self.request, self.address_word, self.write, self.write_data)
 
     def in_reset(self):
-        return self.reset_sync[1] == 0
+        return self.reset_pipe[1] == 0
 
     def set_pin(self, level):
         if level == 0:
@@ -598,7 +599,10 @@ class FabricDomain:
         acknowledge_seen = self.acknowledge_sync[1]
         self.core_reset_sync = [core_reset_pipe, self.core_reset_sync[0]]
         self.acknowledge_sync = [acknowledge, self.acknowledge_sync[0]]
+        self.reset_pipe = [self.reset_sync[1], self.reset_pipe[0]]
         self.reset_sync = [1, self.reset_sync[0]] if self.pin else [0, 0]
+        if in_reset and not self.last_in_reset:
+            self.log.append(("reset", edge))
         self.last_in_reset = in_reset
 
         # Address phase accepted in reset, kept without reset

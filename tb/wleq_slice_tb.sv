@@ -598,8 +598,9 @@ module wleq_slice_tb;
   // AHB-Lite protocol checks
   // Outputs and inputs are sampled on the falling edge of fabric_clk, in the
   // middle of the cycle, and the transfer state advances on the rising edge.
-  // Checks start once the fabric reset has been seen on three edges, because
-  // a random start state only settles after the synchronizer has cleared.
+  // Checks start once the fabric reset has been seen on five edges, because a
+  // random start state only settles after the synchronizer and the slave's
+  // two reset registers have cleared.
   int fabric_low_edges;
   int fabric_high_edges;
   bit fabric_reset_fell;
@@ -694,22 +695,23 @@ module wleq_slice_tb;
     end
   end
 
-  // The fabric side is in reset from the first edge after fabric_rst_n falls
-  // and leaves it at the 3rd edge after it rises.
+  // The fabric side is in reset from the 3rd edge after fabric_rst_n falls
+  // and leaves it at the 5th edge after it rises.
   always @(posedge fabric_clk) begin
     fabric_edges++;
     if (!fabric_rst_n || fabric_reset_fell) begin
       fabric_high_edges = 0;
       fabric_low_edges++;
-      fabric_edge_in_reset = 1'b1;
       fabric_edge_pin_low = 1'b1;
       if (fabric_low_edges >= 3)
+        fabric_edge_in_reset = 1'b1;
+      if (fabric_low_edges >= 5)
         ahb_armed = 1'b1;
     end else begin
       fabric_low_edges = 0;
       fabric_high_edges++;
       fabric_edge_pin_low = 1'b0;
-      if (fabric_high_edges >= 3)
+      if (fabric_high_edges >= 5)
         fabric_edge_in_reset = 1'b0;
     end
     fabric_reset_fell = 1'b0;
@@ -717,15 +719,19 @@ module wleq_slice_tb;
     if (!core_rst_n || !fabric_rst_n)
       wait_excused = 1'b1;
 
-    // A transfer taken on the first two edges after fabric_rst_n rises meets the slave still
+    // A transfer taken on the first four edges after fabric_rst_n rises meets the slave still
     // in reset, so it cannot be carried out and must end with ERROR.
     if (data_phase && data_in_release && !fabric_edge_pin_low && sample_valid
         && sample_ready === 1'b1 && sample_resp === 1'b0)
       report($sformatf("AHB CHECK: transfer taken while the slave left reset answered OKAY, %s",
                        fabric_cycle_text()));
 
-    // Only the pin ends a data phase, so a transfer taken while the slave leaves reset is followed
-    if (fabric_edge_pin_low || !sample_valid) begin
+    // Only the pin and the slave's reset together end a data phase. A transfer taken before the
+    // reset acts on the slave is followed, and so is one taken at the last edge of the pin's low
+    // time or while the slave leaves reset, which the slave must end with ERROR.
+    if (fabric_edge_pin_low && fabric_edge_in_reset)
+      data_phase = 1'b0;
+    if (!sample_valid) begin
       data_phase = 1'b0;
     end else if (!data_phase || sample_ready === 1'b1) begin
       data_phase = 1'b0;
