@@ -83,6 +83,7 @@ class AhbMaster:
         self.data_phase = None
         self.hwdata = 0
         self.idle_noise = False
+        self.data_reset_by_pin = False
 
     def row(self, edge, outputs):
         case = self.case
@@ -95,6 +96,9 @@ class AhbMaster:
         current = self.data_phase
         if current is not None and current.write:
             inputs.hwdata = current.data
+            # Write data of a master that shares fabric_rst_n, at its reset value while the pin is low
+            if self.data_reset_by_pin and not case.slice.fabric.pin:
+                inputs.hwdata = 0
         if current is not None and outputs.hreadyout:
             current.status = "error" if outputs.hresp else "okay"
             current.value = outputs.hrdata
@@ -1213,6 +1217,24 @@ def run_reset_core():
     return case
 
 
+# Data left in the request bundle ahead of a write cut by a fabric reset
+BUNDLE_DATA = 0x2A5C
+LATE_FALL_PS = 40
+
+
+def late_fall(case, edge):
+    """fabric_rst_n falls LATE_FALL_PS before fabric edge `edge` and rises after its minimum."""
+    fall = case.slice.fabric_time(edge) - LATE_FALL_PS
+    case.slice.set_reset(fall, fabric_level=0, fabric_clearance=LATE_FALL_PS)
+    rise = case.clear_time(fall + FABRIC_RESET_MINIMUM_PS + 1000)
+    case.slice.set_reset(rise, fabric_level=1)
+    return fall, rise
+
+
+def late_fall_fits(case, edge):
+    return case.slice.clear_of_edges(case.slice.fabric_time(edge) - LATE_FALL_PS, LATE_FALL_PS)
+
+
 def run_reset_fabric():
     case = Case("reset_fabric", 707)
     case.master.idle_noise = True
@@ -1221,8 +1243,61 @@ def run_reset_fabric():
     signal = LineSignal(case.rng, rms=10.0)
     rng = case.rng
     results = []
+    late = []
+
+    def ctrl_view(value):
+        return value & 0xFF13
+
+    def tap_view(value):
+        return model.signed(value, 20) & 0xFFFFFFFF
 
     def fabric():
+        yield from case.fabric_until(case.core_ready)
+
+        # Fall just before the request edge of a write, with RADIUS1's data in the bundle. The
+        # write data goes to zero after the request edge and the core takes it after the 2nd edge
+        # after the fall, so data loaded at any edge but the request edge would show.
+        case.master.data_reset_by_pin = True
+        tap = tap_address(rng.randrange(2), rng.randrange(model.TAPS_PER_ROW))
+        writes = [("CTRL", ADDR_CTRL, ctrl_word(model.MODE_CMA, 1, 5, 5), ctrl_word(model.MODE_DD, 1, 0, 0),
+                   ctrl_view), ("tap", tap, 0x3C0A5, 0xC35A3, tap_view)]
+        for name, address, old, new, view in writes:
+            case.expect(len({view(old), view(new), view(BUNDLE_DATA)}) == 3, "%s values not distinct" % name)
+            for write_address, data in ((address, old), (ADDR_RADIUS[1], BUNDLE_DATA)):
+                transfer = yield from case.write(write_address, data)
+                case.expect(transfer.status == "okay", "write before the late fall failed")
+            yield from case.fabric_until(lambda: handshake_idle(case) and late_fall_fits(case, case.fabric_row + 2)
+                                         and case.slice.core_time(next_act_edge(case, case.fabric_row))
+                                         > case.slice.fabric_time(case.fabric_row + 3))
+            taken = case.fabric_row + 1
+            fall, rise = late_fall(case, taken + 1)
+            transfer = Transfer(address, 1, new)
+            case.queue(transfer)
+            while transfer.status is None:
+                yield
+            case.expect(transfer.taken_edge == taken and transfer.status == "lost",
+                        "%s write before the late fall %s" % (name, transfer.status))
+            yield from case.fabric_until(lambda: case.now() > rise)
+            yield from case.fabric_until(lambda: handshake_idle(case))
+            back = yield from case.read(address)
+            values = {view(old): "old", view(new): "new"}
+            case.expect(back.status == "okay" and back.value in values,
+                        "%s left 0x%x after a fall before its request edge, written 0x%x over 0x%x"
+                        % (name, back.value, view(new), view(old)))
+            late.append((name, address, fall, values[back.value]))
+        case.master.data_reset_by_pin = False
+
+        # ID read at the 2nd edge after the fall, served before the reset acts
+        yield from case.fabric_until(lambda: handshake_idle(case) and late_fall_fits(case, case.fabric_row + 1))
+        fall, rise = late_fall(case, case.fabric_row + 1)
+        yield
+        transfer = yield from case.read(ADDR_ID)
+        case.expect(transfer.taken_edge == case.slice.first_fabric_edge_after(fall) + 1
+                    and transfer.status == "okay" and transfer.value == model.ID_VALUE,
+                    "ID read at the 2nd edge after the fall %s" % transfer)
+        late.append(("ID", ADDR_ID, fall, transfer.status))
+        yield from case.fabric_until(lambda: case.now() > rise)
+
         yield from configure(case, [(ADDR_CTRL, ctrl_word(model.MODE_CMA, 1, 5, 5))])
         state["line"] = True
         yield from case.fabric_wait(30)
@@ -1272,12 +1347,27 @@ def run_reset_fabric():
 
     case.run(core(), fabric())
 
+    # Each late fall: the slave works at the 1st and 2nd edges after it and is in reset from the 3rd
+    log = case.slice.fabric.log
+    for name, address, fall, outcome in late:
+        first = case.slice.first_fabric_edge_after(fall)
+        outputs = [case.fabric_rows[first + n][1] for n in range(14)]
+        case.expect(("reset", first + 2) in log, "%s: fabric side not in reset from the 3rd edge" % name)
+        case.expect(not any(out.hreadyout or out.hresp for out in outputs[2:]),
+                    "%s: hreadyout or hresp high in reset" % name)
+        if name == "ID":
+            case.expect(outputs[0].hreadyout and outputs[1].hrdata == model.ID_VALUE, "ID read not served")
+        else:
+            case.expect(("request", first, address >> 2, 1) in log,
+                        "%s: no request at the 1st edge after the fall" % name)
+
     writes = [e for e in case.slice.core.log
               if e[0] == "register_write" and e[2] == ADDR_RADIUS[2] >> 2]
     statuses = {r[2] for r in results}
     case.expect("lost" in statuses and "okay" in statuses, "outcomes %s" % statuses)
     case.expect(len(writes) > sum(1 for r in results if r[1] and r[2] == "okay"),
                 "no write carried out after its response was lost")
+    case.notes.append("late falls %s" % ", ".join("%s %s" % (r[0], r[3]) for r in late))
     case.notes.append("outcomes by cycle %s, %d writes carried out" % (
         "".join("L" if r[2] == "lost" else "o" for r in results), len(writes)))
     return case

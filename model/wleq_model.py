@@ -691,19 +691,20 @@ class Slice:
     def fabric_time(self, edge):
         return self.fabric_start + FABRIC_PERIOD_PS * edge
 
-    def clear_of_edges(self, time):
-        for start, period in ((self.core_start, CORE_PERIOD_PS), (self.fabric_start, FABRIC_PERIOD_PS)):
+    def clear_of_edges(self, time, fabric_clearance=RESET_EDGE_CLEARANCE_PS):
+        for start, period, clearance in ((self.core_start, CORE_PERIOD_PS, RESET_EDGE_CLEARANCE_PS),
+                                         (self.fabric_start, FABRIC_PERIOD_PS, fabric_clearance)):
             offset = (time - start) % period
-            if offset < RESET_EDGE_CLEARANCE_PS or period - offset < RESET_EDGE_CLEARANCE_PS:
+            if offset < clearance or period - offset < clearance:
                 return False
         return True
 
-    def set_reset(self, time, core_level=None, fabric_level=None):
+    def set_reset(self, time, core_level=None, fabric_level=None, fabric_clearance=RESET_EDGE_CLEARANCE_PS):
         """Schedule reset pin levels at a time later than the last edge processed."""
         if time <= self.time:
             raise ValueError("reset change at %d is not in the future" % time)
-        if not self.clear_of_edges(time):
-            raise ValueError("reset change at %d is within 100 ps of a clock edge" % time)
+        if not self.clear_of_edges(time, fabric_clearance):
+            raise ValueError("reset change at %d is too close to a clock edge" % time)
         self.pin_events.append((time, core_level, fabric_level))
         self.pin_events.sort(key=lambda event: event[0])
 
