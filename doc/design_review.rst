@@ -116,17 +116,17 @@ what result.
      - closed: 82.8% RVT in the partition and 70.7% in the top's final netlists, no SLVT (run F3), so no Vt recovery is needed.
    * - R12
      - The bus master shares ``fabric_rst_n`` and starts a write in the first
-       cycle after the pin rises, while the slave's synchronized reset lasts two
-       more edges. ``hreadyout`` is high in reset, so the write ends with OKAY
+       cycle after the pin rises, while the slave's synchronized reset lasts
+       four more edges. ``hreadyout`` is high in reset, so the write ends with OKAY
        and is lost, and an ID read returns 0.
      - high
      - ``hreadyout`` low while the slave is in reset. A flip-flop without reset
        records a transfer taken meanwhile, which ends with the two-cycle ERROR
-       after the reset. Three edges in reset with ``hready`` low clear it.
+       after the reset. Five edges in reset with ``hready`` low clear it.
      - Runs ``reset_fabric`` and ``reset_both`` (response in and after reset,
        AHB protocol checks); four-state reset run; a directed run with
        ``hready`` high from another slave during the reset.
-     - fixed: run ``fabric_release`` ends transfers taken in the first two cycles after the pin rises with ERROR and carries out later ones; all twelve runs and the four-state reset run pass at commit dfba81f. The slave departs from the AHB-Lite convention of ``hreadyout`` high in reset.
+     - fixed: run ``fabric_release`` ends transfers taken in the first four cycles after the pin rises with ERROR and carries out later ones; all twelve runs and the four-state reset run pass at commit 1056a53. The slave departs from the AHB-Lite convention of ``hreadyout`` high in reset.
    * - R13
      - An error returned 200 cycles after its symbols, across a 50-cycle core
        reset, carries a tag of a window taken since the reset. It passes the

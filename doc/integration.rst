@@ -254,8 +254,9 @@ Resets
 ------
 
 Both resets are active low, asserted asynchronously at the pin and released
-through a two-flop synchronizer in their own domain. Both clocks must run while
-a reset pin is low.
+through a two-flop synchronizer in their own domain. The synchronized reset then
+passes further registers in its domain, so every register of the domain enters
+and leaves reset on one clock edge. Both clocks must run while a reset pin is low.
 
 .. list-table::
    :header-rows: 1
@@ -285,18 +286,23 @@ Counting rising edges of the pin's own clock after the pin changes:
      - Fabric side
    * - pin falls
      - in reset from the 4th edge
-     - in reset from the 1st edge
+     - in reset from the 3rd edge, ``hreadyout`` and ``hresp`` low from the
+       cycle after it
    * - pin rises
      - out of reset at the 6th edge, and the window and error presented in the
        cycle that ends with it are the first taken
-     - works from the 3rd edge, first transfer taken at the 4th edge
+     - works from the 5th edge, ``hreadyout`` high from the cycle after it
+       (after a transfer taken in reset, ``hresp`` high with ``hreadyout`` low
+       in that cycle and both high in the next), first transfer taken at the
+       6th edge
 
-The two resets are independent, so they may be released in either order. A
-register access reaches the core only once the fabric side sees the core out of
-reset, two fabric edges after the core leaves it. An access started before that
-ends with the AHB ERROR response and writes nothing, so software should wait for
-both resets before it uses the core registers. In test mode (``test_mode`` high) the synchronizers
-are bypassed and the tester drives the resets directly.
+The two resets are independent, so they may be released in either order. A register
+access reaches the core only once the fabric side sees the core out of reset, and it
+acts on that at the third fabric edge after the core leaves it (two synchronizer
+edges and the acting edge). An access started before that ends with the AHB ERROR
+response and writes nothing, so software should wait for both resets before it uses
+the core registers. In test mode (``test_mode`` high) the synchronizers are bypassed
+and the tester drives the resets directly.
 
 Error-return delay
 ------------------

@@ -349,9 +349,12 @@ Where requests meet
        with the 4th edge after the pin falls, then ``sym_valid`` stays low. Taps,
        registers and counters reset.
    * - Fabric reset alone during a core access
-     - The slave returns to idle and gives the open transfer no response. A
-       raised request may still be carried out once by the core side. The next
-       access waits until the acknowledge is seen low.
+     - The slave works normally up to the 2nd fabric edge after
+       ``fabric_rst_n`` falls, returns to idle at the 3rd and gives the open
+       transfer no response. A request raised by then may still be carried out
+       once by the core side, with that access's own address and data, so the
+       register holds its old or its written value. The next access waits
+       until the acknowledge is seen low.
    * - AHB transfer taken while the fabric side is in reset
      - ERROR once the fabric side is out of reset, nothing is written (see
        Resets).
@@ -359,9 +362,10 @@ Where requests meet
      - Served normally. After a core reset an access started before the core is
        out of reset, as seen through the synchronizer, ends with ERROR. After a
        fabric reset, with ``hready`` following ``hreadyout``, the first transfer
-       is taken at the 4th fabric edge after ``fabric_rst_n`` rises.
-   * - Error tag older than 2040 windows, younger than 10, older than the windows
-       taken since the core reset, or within three cycles of an accepted one
+       is taken at the 6th fabric edge after ``fabric_rst_n`` rises.
+   * - Error tag older than 2040 windows, not older than the windows still in
+       the partition's filter pipeline, older than the windows taken since the
+       core reset, or within three cycles of an accepted one
      - Refused: ``err_dropped`` pulses and the cluster's drop counter counts it.
    * - Error tag that is not 0 modulo 8, or error port in CMA or RDE mode
      - Ignored, not counted.
@@ -395,28 +399,29 @@ for at least 1,999 cycles, that is no later than the 5th edge after it rises, an
 every one of them meets the core in reset and is ignored. The minimum of 2,048
 cycles leaves a margin over that.
 
-The fabric side is in reset from the first ``fabric_clk`` edge after
-``fabric_rst_n`` falls to the 2nd edge after it rises, and works normally from the
-3rd edge. ``hreadyout`` and ``hresp`` are low in every cycle after an edge at which
-the fabric side is in reset, up to the cycle that ends with the 3rd edge. What
-follows depends on whether a transfer was taken at one of the last three edges in
-reset, that is the last edge before ``fabric_rst_n`` rises and the 1st and 2nd
-edges after it. A bus master that leaves reset with the pin can start one there,
-and it is taken if ``hready`` is high (driven by another slave, because this one
-shows ``hreadyout`` low).
+The fabric side is in reset from the 3rd ``fabric_clk`` edge after ``fabric_rst_n``
+falls to the 4th edge after it rises, and works normally from the 5th edge. Up to
+the 2nd edge after the fall it still works normally, and every register of the
+slave that has a reset loads it at the 3rd. ``hreadyout`` and ``hresp`` are low in every cycle after an
+edge at which the fabric side is in reset, up to the cycle that ends with the 5th
+edge after the rise. What follows depends on whether a transfer was taken at one of
+the last five edges in reset, that is the last edge before ``fabric_rst_n`` rises
+and the 1st to 4th edges after it. A bus master that leaves reset with the pin can
+start one there, and it is taken if ``hready`` is high (driven by another slave,
+because this one shows ``hreadyout`` low).
 
 * With such a transfer, the slave ends it with ERROR. ``hresp`` is high with
-  ``hreadyout`` low in the cycle after the 3rd edge, and both are high in the
-  cycle after the 4th edge. Nothing is written and no request is raised.
-* Without one, ``hreadyout`` is high from the cycle after the 3rd edge. A transfer
-  taken at the 3rd edge itself (``hready`` high from another slave) is served
+  ``hreadyout`` low in the cycle after the 5th edge, and both are high in the
+  cycle after the 6th edge. Nothing is written and no request is raised.
+* Without one, ``hreadyout`` is high from the cycle after the 5th edge. A transfer
+  taken at the 5th edge itself (``hready`` high from another slave) is served
   normally. With ``hready`` following ``hreadyout``, the first transfer is taken
-  at the 4th edge.
+  at the 6th edge.
 
 The slave keeps the transfer in a flip-flop without reset, which is set at every
 edge at which ``hsel``, ``htrans[1]`` and ``hready`` are high, kept while ``hready``
 is low, and cleared at any other edge at which ``hready`` is high. It is also
-cleared at the third edge in a row at which the fabric side is in reset and
+cleared at the fifth edge in a row at which the fabric side is in reset and
 ``hready`` is low. A transfer taken earlier in the reset is therefore dropped
 without a response, and so is a data phase that was open when the reset
 asserted, because the master was reset with the slave.

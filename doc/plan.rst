@@ -464,14 +464,14 @@ loop edge 7, sets the accumulator, and the update then adds to the written value
 at loop edge 9. A read returns the value the accumulator held before the acting
 edge, so it includes the update only if the tap's part loaded at an earlier edge.
 
-The slave holds ``hreadyout`` low while it is in reset. Its reset leaves through
-the synchronizer two fabric edges after the pin rises, but the bus master shares
-``fabric_rst_n`` and may start a transfer in that gap. If ``hready`` is high from
-another slave, the transfer is taken, so we record it in a flip-flop without
-reset and end it with the ERROR response once the slave is out of reset. Holding
-``hready`` low for three edges in reset clears that flip-flop, which drops a data
-phase left open by the reset and the power-up value, but never a transfer from
-the last edges of the reset.
+The slave holds ``hreadyout`` low while it is in reset. Its reset reaches the
+logic four fabric edges after the pin rises (see Resets), but the bus master
+shares ``fabric_rst_n`` and may start a transfer in that gap. If ``hready`` is
+high from another slave, the transfer is taken, so we record it in a flip-flop
+without reset and end it with the ERROR response once the slave is out of reset.
+Holding ``hready`` low for five edges in reset clears that flip-flop, which drops
+a data phase left open by the reset and the power-up value, but never a transfer
+from the last edges of the reset.
 
 Resets
 ------
@@ -481,6 +481,13 @@ leave reset through a two-flop synchronizer in their own domain, with an
 asynchronous clear. Every register behind them uses a synchronous reset, because
 no ASAP7 scan flip-flop has an asynchronous clear. In test mode the synchronizers
 are bypassed, so that the tester controls the reset directly.
+
+Because the synchronizer's clear acts at any point of the cycle, no logic and no
+clock-gate enable takes the reset from it directly. The synchronized fabric reset
+passes two further registers in the slave, so the slave's registers load their
+reset values from the 3rd ``fabric_clk`` edge after ``fabric_rst_n`` falls, and the
+slave works normally from the 5th edge after it rises. A request that the slave raises up to the 2nd
+edge is carried out once by the core side, with that access's own bundle.
 
 The synchronized core reset passes three further registers before any logic uses
 it: two in the top and the partition's own input register. The top's logic takes
@@ -507,13 +514,13 @@ carried out once there, but its response is lost. A core reset alone clears the
 core registers, taps and counters to their reset values, and the fabric side
 answers any access that meets it with ERROR.
 
-Both clocks must run while a reset pin is low. ``fabric_rst_n`` must be held
-low for at least 30 ns (12 fabric cycles). That covers the drop of a raised
-request and its way through the core synchronizer (one fabric edge and three
-core edges) and the three edges that clear the slave's transfer record. The core
-reset is far longer than its own pipeline (six edges), the fabric side's view of
-it (three fabric edges) and the drop of a pending request, so no request from
-before either reset survives it.
+Both clocks must run while a reset pin is low. ``fabric_rst_n`` must be held low for
+at least 30 ns (12 fabric cycles). That covers the two edges before the slave is in
+reset, the drop of a raised request and its way through the core synchronizer (one
+fabric edge and three core edges) and the five edges that clear the slave's transfer
+record. The core reset is far longer than its own pipeline (six edges), the fabric
+side's view of it (three fabric edges) and the drop of a pending request, so no
+request from before either reset survives it.
 
 ``core_rst_n`` must be held low for at least 2,048 core cycles (2.464 us), because
 the core reset must also outlast the error return. The carrier recovery may present
@@ -735,14 +742,16 @@ Directed runs check the corners where errors, requests and resets meet.
      - In DD mode with one window in eight cycles, errors returned about 30 cycles after their symbols are all taken, so ``DROP_X`` and ``DROP_Y`` stay 0 and the taps move.
    * - ``dd_reset``
      - Errors returned 200 and 2,000 cycles late across core resets of 2,048 cycles all arrive during the reset, and the taps afterwards follow later errors only.
+   * - ``reset_fabric``
+     - A fabric reset that falls 40 ps before the request edge of a ``CTRL`` write or a tap write, with the previous write's data (``RADIUS1``) still in the request bundle, leaves the slave working up to the 2nd edge and in reset from the 3rd. The request is raised and the register reads back the written value, never ``RADIUS1``'s data. A zero-wait ID read taken at the 2nd edge after a fall is served.
    * - ``tap_resets``
      - A fabric reset in any cycle of a tap write leaves the tap at the written or the old value.
    * - ``tap_resets``
      - A core reset at any core edge around a tap read's acknowledge gives the tap value with OKAY, or ERROR. The testbench compares such a read even where the model leaves the cycle unchecked.
    * - ``fabric_release``
-     - An access in any of the first four fabric cycles after ``fabric_rst_n`` rises is carried out with OKAY or answered ERROR, and an OKAY write reads back.
+     - An access in the cycle before ``fabric_rst_n`` rises or in any of the first six fabric cycles after it is carried out with OKAY or answered ERROR, and an OKAY write reads back.
    * - ``fabric_release``
-     - An access whose address phase waits behind another slave's wait states across the release is taken only when ``hready`` rises. Taken on the first two edges after the pin rises it ends with ERROR, and taken later it is carried out with OKAY.
+     - An access whose address phase waits behind another slave's wait states across the release is taken only when ``hready`` rises. Taken on the first four edges after the pin rises it ends with ERROR, and taken later it is carried out with OKAY.
 
 RTL freeze
 ~~~~~~~~~~
