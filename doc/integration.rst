@@ -608,14 +608,16 @@ delay cells, which are RVT, in place of chains of BUFx2.
 Sign-off status
 ---------------
 
-Run F14 (commit f086014, the flow of a5f89b0) gives SIGNOFF PASS at both levels
-from one clean ``make signoff``: the partition with setup +27.5 ps at SS and
-hold +6.4 ps at FF, the slice with setup +7.6 ps at SS, hold +10.0 ps at FF,
-clock slew 35.3 ps at TT, the port registers within 30.8 ps of their mean clock
-arrival and a static drop of 0.92%. Flat timing of both levels is met in both
-modes at SS and FF (``func`` setup +7.6 ps at SS, hold +7.1 ps at FF; ``shift``
-hold +10.0 ps at FF). Both levels' figures in ``runs/signoff.csv`` are recorded
-from F14's layout. The runs before it, from F5 on, are summarized below.
+Run F15 (``make signoff`` of commit 21c77e8, whose RTL retimes the fabric
+reset in the AHB slave) gives SIGNOFF PASS for the partition, with setup
++27.5 ps at SS and hold +6.4 ps at FF. The slice passes every check but its
+record, whose count of excepted endpoints the RTL change moved, and gives SIGNOFF
+PASS once its figures are recorded from F15's layout: setup +2.6 ps at SS, hold
++9.4 ps at FF, clock slew 37.7 ps at TT, the port registers within 43.1 ps of
+their mean clock arrival and a static drop of 0.92%. Flat timing of both levels
+is met in both modes at SS and FF (``func`` setup +8.7 ps at SS, hold +7.0 ps at
+FF; ``shift`` hold +9.6 ps at FF). Run F14 (commit f086014) had signed off both
+levels on the RTL before that change. The runs before it, from F5 on, are summarized below.
 
 Run F6 (commit f704089) closed the ``test_mode`` items below: the port has its
 buffer and ``shift`` hold passes. It left setup at -0.9 ps on one endpoint and

@@ -333,6 +333,26 @@ extraction, except where a sign-off run is named.
      - 0
      - 0
      - 70.4%, 52,616 placed cells, IR drop 0.92%, 120.86 mW, clock slew 35.3 ps at TT, port registers within 30.8 ps of their mean; flat met in both modes at SS and FF (setup +5.5, hold +7.1 at FF)
+   * - F15
+     - 21c77e8
+     - wleq_partition
+     - GDS, ``make signoff`` on a build that started empty, SIGNOFF PASS (the figures and picture of F14)
+     - +27.5 (sign-off)
+     - 0
+     - +6.4 (sign-off, FF)
+     - 0
+     - 0
+     - 57.5%, 24,922 placed cells, 13.23 mW, wire 120,202 um; F14's record compared (17 of 17)
+   * - F15
+     - 21c77e8
+     - wleq_slice
+     - GDS after two ECO rounds, ``make signoff`` on a build that started empty; every check but the record passed (29 of 30); ``--record`` and then ``--release`` gave SIGNOFF PASS (30 checks)
+     - +2.6 (sign-off; flow +5.0)
+     - 0
+     - +9.4 (sign-off, FF)
+     - 0
+     - 0
+     - 70.4%, 52,426 placed cells, IR drop 0.92%, 120.92 mW, clock slew 37.7 ps at TT, port registers within 43.1 ps of their mean; flat met in both modes at SS and FF (setup +8.7, hold +7.0 at FF); the top's figures recorded
    * - F14
      - f086014
      - wleq_partition
@@ -439,7 +459,7 @@ levels, the trial global route and the partition's trial clock tree
 (trial-placement.rst), the first full pass to GDS and sign-off
 (full-pass.rst), the partition's hold buffers (hold-buffers.rst), the top's power
 grid for static drop (ir-grid.rst), the closure of the top with trials K1, B1, S1, L1 and E2,
-probes U1, Q1, Q2, A1 and A2, and the clean runs F5 to F14 (closure.rst), and the ECO stage on F3's routed
+probes U1, Q1, Q2, A1 and A2, and the clean runs F5 to F15 (closure.rst), and the ECO stage on F3's routed
 top and its rounds (eco.rst).
 
 Pictures
