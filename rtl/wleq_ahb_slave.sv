@@ -1,8 +1,9 @@
 // AHB-Lite register slave, fabric side of the core register handshake
 //
 // ID and unmapped addresses are answered here without wait states. For a core
-// register we raise the request once the synchronized acknowledge is low and
-// complete when the acknowledge comes back. If the synchronized core reset
+// register we load the write data at the end of the first data-phase cycle,
+// raise the request three edges later once the synchronized acknowledge is low,
+// and complete when the acknowledge comes back. If the synchronized core reset
 // shows the core in reset, the access ends with the two-cycle ERROR instead.
 // hreadyout is low while the slave is in reset, and a transfer that the bus
 // accepted meanwhile gets the ERROR response once the reset has gone.
@@ -93,12 +94,27 @@ module wleq_ahb_slave
                  || (word[9:6] == ADDR_TAP_Y[11:8] && tap_in_range);
 
   // Core access control
-  logic start_core;
-  logic raise;
+  // The master shares fabric_rst_n and clears hwdata when it falls. The data
+  // loaded at the first data-phase edge is therefore sent only if the reset
+  // pipeline, which samples the pin again one edge later, still shows no
+  // reset when the request would rise, three edges after the data edge.
+  logic       start_core;
+  logic       load_data;
+  logic       raise;
+  logic [1:0] wait_edges;
 
-  // Both also load the bundle, which must hold still during a fabric reset
+  // All three load the bundle, which must hold still during a fabric reset
   assign start_core = taken & hit_core & ~fabric_reset;
-  assign raise = (state == WAIT) & core_running & ~request & ~acknowledge_seen & ~fabric_reset;
+  assign load_data = (state == WAIT) & (wait_edges == 2'd0) & ~fabric_reset;
+  assign raise = (state == WAIT) & (wait_edges == 2'd3) & core_running & ~request & ~acknowledge_seen & ~fabric_reset;
+
+  always_ff @(posedge fabric_clk) begin
+    if (fabric_reset || start_core) begin
+      wait_edges <= 2'd0;
+    end else if (state == WAIT && wait_edges != 2'd3) begin
+      wait_edges <= wait_edges + 2'd1;
+    end
+  end
 
   always_ff @(posedge fabric_clk) begin
     if (fabric_reset) begin
@@ -186,7 +202,7 @@ module wleq_ahb_slave
 
   wleq_clock_gate u_data_gate (
     .clock(fabric_clk),
-    .enable(raise),
+    .enable(load_data),
     .reset(1'b0),
     .test_enable(scan_en),
     .gated_clock(data_clock)
