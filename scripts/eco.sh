@@ -38,9 +38,10 @@ for round in $(seq "$START" $ROUNDS); do
     fi
 
     # The router can stop on a pin of an untouched net that lost its access to a new cell (DRT-1231).
-    # Each retry is a fresh session that also reroutes the nets of the pins named so far.
+    # Each retry is a fresh session that also reroutes the nets of the pins named so far. A round has
+    # needed three attempts, so it gets five.
     routed=0
-    for attempt in 1 2 3; do
+    for attempt in 1 2 3 4 5; do
         log=$OUT/logs/eco_route_${round}_$attempt.log
         if ECO_ROUND=$round run "$log" flow/common/eco_route.tcl; then
             routed=1
