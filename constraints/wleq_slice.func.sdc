@@ -97,7 +97,9 @@ set_max_delay 1804 -ignore_clock_latency -from [get_cells {u_ahb_slave.bundle_*}
 # Reset pins
 # core_rst_n and fabric_rst_n are asynchronous and reach only their reset synchronizers, so they get the same bound.
 # Each synchronizer's output passes further registers before any logic or clock-gate enable uses it, so every register
-# of a domain enters reset on one timed edge.
+# of a domain enters reset on one timed edge. The fabric side is in reset from the 3rd fabric edge after fabric_rst_n
+# falls to the 4th after it rises. It sends a write's data, loaded at the end of the first data-phase cycle, only if
+# the pin sampled one edge later showed no reset, so the data that a master clears in reset is never written.
 # The zero input delay on each only gives it a clock for check_setup: the bound is what times it.
 set_input_delay {*}$core 0 [get_ports core_rst_n]
 set_input_delay {*}$fabric 0 [get_ports fabric_rst_n]
