@@ -296,13 +296,23 @@ Counting rising edges of the pin's own clock after the pin changes:
        in that cycle and both high in the next), first transfer taken at the
        6th edge
 
+The slave loads a write's data at the edge that ends its first data-phase cycle
+and raises the request no earlier than the edge that ends the 4th. A bus master on
+the same ``fabric_rst_n`` clears its write data in reset, and a fall of the pin up
+to the 2nd data-phase cycle puts the slave in reset before that edge. So a write
+met by a fabric reset leaves its register at the old or the written value.
+
 The two resets are independent, so they may be released in either order. A register
 access reaches the core only once the fabric side sees the core out of reset, and it
 acts on that at the third fabric edge after the core leaves it (two synchronizer
 edges and the acting edge). An access started before that ends with the AHB ERROR
 response and writes nothing, so software should wait for both resets before it uses
 the core registers. In test mode (``test_mode`` high) the synchronizers are bypassed
-and the tester drives the resets directly.
+and the tester drives the resets directly. The core domain is then in reset from the
+4th ``core_clk`` edge after ``core_rst_n`` falls and leaves it at the 4th edge after it
+rises, and the window presented in the cycle that ends with that edge is the first
+taken. The fabric side is in reset from the 3rd ``fabric_clk`` edge after
+``fabric_rst_n`` falls and works from the 3rd edge after it rises.
 
 Error-return delay
 ------------------

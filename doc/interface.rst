@@ -266,7 +266,8 @@ in cycle ``m``. ``DROP_Y`` does the same for the Y cluster, at edge ``m+5``.
 
 The mode, the update enable and the radii must only be changed while no window and
 no error has been presented for 20 cycles, because the partitions and tap engines
-pick them up a few edges apart. A ``CTRL`` write that changes only the step shifts
+pick them up a few edges apart. Windows and errors may follow once the write has
+completed. A ``CTRL`` write that changes only the step shifts
 can be made at any time, and an update that it meets takes the new step shift part
 by part (see Where requests meet). Tap accumulators can be written at any time.
 
@@ -284,16 +285,24 @@ cycle: ``hreadyout`` stays high, ``hresp`` is low and ``hrdata`` holds the read
 value (zero for a write).
 
 A transfer to a core register keeps ``hreadyout`` low from its first data-phase
-cycle until it completes. The fabric side works at each edge in this order:
+cycle until it completes. The write data is loaded from ``hwdata`` at the edge that
+ends the first data-phase cycle. The steps below act at the edges that end the
+transfer's data-phase cycles, so its first data-phase cycle is a wait state. The
+fabric side works at each edge in this order:
 
 1. If the synchronized core reset shows the core in reset, the transfer ends with
    ERROR: the request is dropped, ``hresp`` is high with ``hreadyout`` low for one
    cycle, and then ``hresp`` and ``hreadyout`` are high for one cycle.
-2. Else, if no request is raised yet and the synchronized acknowledge is low, the
-   write data is loaded from ``hwdata`` and the request is raised.
+2. Else, if no request is raised yet, the edge ends the 4th data-phase cycle or a
+   later one, and the synchronized acknowledge is low, the request is raised.
 3. Else, if the request is raised and the synchronized acknowledge is high, the
    request is dropped and the transfer completes: ``hreadyout`` is high for one
    cycle with ``hresp`` low and, for a read, ``hrdata`` holding the value.
+
+The request waits for the 4th data-phase edge because the bus master shares
+``fabric_rst_n`` and clears its write data in reset. By that edge the slave has
+seen a fall of the pin up to the edge after the data was loaded, and is then in
+reset, so data from a master in reset is never sent (see Resets).
 
 The core side carries the access out at the third core edge after the request rises
 (two synchronizer edges and the acting edge): a write loads the register at that
@@ -341,9 +350,9 @@ Where requests meet
        and 2 the new one. The next update takes the new one in every part.
    * - AHB access that starts while the core is in reset
      - ERROR, nothing is written.
-   * - AHB access waiting when the core reset asserts
-     - ERROR. A write that the core side carried out before its reset is undone by
-       that reset.
+   * - AHB access waiting when the fabric side sees the core in reset (step 1)
+     - ERROR. One whose acknowledge it saw first completes normally, and a write
+       among them is undone by the reset.
    * - Core reset alone during traffic
      - Symbols already in flight may be presented up to the cycle that ends
        with the 4th edge after the pin falls, then ``sym_valid`` stays low. Taps,
@@ -351,10 +360,12 @@ Where requests meet
    * - Fabric reset alone during a core access
      - The slave works normally up to the 2nd fabric edge after
        ``fabric_rst_n`` falls, returns to idle at the 3rd and gives the open
-       transfer no response. A request raised by then may still be carried out
-       once by the core side, with that access's own address and data, so the
-       register holds its old or its written value. The next access waits
-       until the acknowledge is seen low.
+       transfer no response. If the pin falls in the address-phase cycle or in
+       the 1st or 2nd data-phase cycle, no request is raised. A request raised
+       up to the 2nd edge after a later fall may still be carried out once by
+       the core side, with the address and the data that the master presented
+       before its reset. Either way the register holds its old or its written
+       value. The next access waits until the acknowledge is seen low.
    * - AHB transfer taken while the fabric side is in reset
      - ERROR once the fabric side is out of reset, nothing is written (see
        Resets).
@@ -402,9 +413,12 @@ cycles leaves a margin over that.
 The fabric side is in reset from the 3rd ``fabric_clk`` edge after ``fabric_rst_n``
 falls to the 4th edge after it rises, and works normally from the 5th edge. Up to
 the 2nd edge after the fall it still works normally, and every register of the
-slave that has a reset loads it at the 3rd. ``hreadyout`` and ``hresp`` are low in every cycle after an
-edge at which the fabric side is in reset, up to the cycle that ends with the 5th
-edge after the rise. What follows depends on whether a transfer was taken at one of
+slave that has a reset loads it at the 3rd. When the pin falls during a write,
+the write's request can still rise only if the fall comes after the 2nd
+data-phase cycle, and it then carries the data of the first data-phase cycle (see
+Transfer timing). ``hreadyout`` and ``hresp`` are low in every cycle after an edge
+at which the fabric side is in reset, up to the cycle that ends with the 5th edge
+after the rise. What follows depends on whether a transfer was taken at one of
 the last five edges in reset, that is the last edge before ``fabric_rst_n`` rises
 and the 1st to 4th edges after it. A bus master that leaves reset with the pin can
 start one there, and it is taken if ``hready`` is high (driven by another slave,
@@ -413,10 +427,10 @@ because this one shows ``hreadyout`` low).
 * With such a transfer, the slave ends it with ERROR. ``hresp`` is high with
   ``hreadyout`` low in the cycle after the 5th edge, and both are high in the
   cycle after the 6th edge. Nothing is written and no request is raised.
-* Without one, ``hreadyout`` is high from the cycle after the 5th edge. A transfer
-  taken at the 5th edge itself (``hready`` high from another slave) is served
-  normally. With ``hready`` following ``hreadyout``, the first transfer is taken
-  at the 6th edge.
+* Without one, ``hreadyout`` is high from the cycle after the 5th edge, unless a
+  transfer to a core register taken at the 5th edge itself (``hready`` high from
+  another slave) holds it low while it is served normally. With ``hready``
+  following ``hreadyout``, the first transfer is taken at the 6th edge.
 
 The slave keeps the transfer in a flip-flop without reset, which is set at every
 edge at which ``hsel``, ``htrans[1]`` and ``hready`` are high, kept while ``hready``

@@ -445,9 +445,14 @@ addresses answer OKAY with zero wait states, read as zero and ignore writes.
 The register map and the exact response timing are in the interface description.
 
 The fabric side captures the address and direction of each core access at the
-address phase and the write data in the first data-phase cycle. Those bundle
-registers have no reset, so a fabric reset cannot change them while the core side
-captures them. A request is raised only when the synchronized acknowledge is low.
+address phase and the write data at the edge that ends the first data-phase cycle.
+Those bundle registers have no reset, so a fabric reset cannot change them while
+the core side captures them. A request is raised only when the synchronized
+acknowledge is low, and no earlier than the edge that ends the 4th data-phase
+cycle. The bus master shares ``fabric_rst_n`` and clears its write data in reset.
+By the 4th data-phase edge the slave's reset pipeline has sampled the pin at the
+edge after the data was captured, so a master reset that could have cleared the
+data puts the slave in reset before the request can rise.
 The core side acts once on each rising request: it writes the register or loads
 the read data and raises the acknowledge in the same edge, and it lowers the
 acknowledge when the request has gone. Each direction crosses through a
@@ -455,8 +460,10 @@ two-flop synchronizer.
 
 The fabric side also watches a synchronized copy of the core domain's reset,
 taken from the last register of the core reset pipeline (see Resets).
-An access that starts while the core is in reset, or is waiting when the core
-reset asserts, ends with the two-cycle AHB ERROR response and drops its request.
+An access that starts while the core is in reset, or is waiting when the fabric
+side sees the core in reset, ends with the two-cycle AHB ERROR response and drops
+its request. One whose acknowledge it saw first completes normally, and a write
+among them is undone by the reset.
 An AHB write to a tap accumulator wins over an update on the edge at which that
 tap's part loads, and that tap's update is lost. The other taps take the update.
 A write on an earlier edge of the same update, for example to a part 2 tap at
@@ -486,8 +493,10 @@ Because the synchronizer's clear acts at any point of the cycle, no logic and no
 clock-gate enable takes the reset from it directly. The synchronized fabric reset
 passes two further registers in the slave, so the slave's registers load their
 reset values from the 3rd ``fabric_clk`` edge after ``fabric_rst_n`` falls, and the
-slave works normally from the 5th edge after it rises. A request that the slave raises up to the 2nd
-edge is carried out once by the core side, with that access's own bundle.
+slave works normally from the 5th edge after it rises. A request that the slave
+raises up to the 2nd edge is carried out once by the core side, with that
+access's own bundle. For a write whose address phase or 1st or 2nd data-phase
+cycle saw the fall, no request rises, so the register keeps its old value.
 
 The synchronized core reset passes three further registers before any logic uses
 it: two in the top and the partition's own input register. The top's logic takes
