@@ -805,7 +805,7 @@ def run_dd():
 
 def next_act_edge(case, fabric_row):
     """Core edge that carries out an access whose address is presented in fabric row `fabric_row`."""
-    request_time = case.slice.fabric_time(fabric_row + 2)
+    request_time = case.slice.fabric_time(fabric_row + 1 + model.REQUEST_EDGE)
     return case.slice.first_core_edge_after(request_time) + 2
 
 
@@ -816,8 +816,9 @@ def handshake_idle(case):
             and case.fabric_out.hreadyout and not case.fabric_out.hresp)
 
 
-def update_edges(case, cluster, i, offset=0):
-    """Edges at which tap i of one cluster loads an update already in the model's pipeline, moved by offset."""
+def update_edges(case, cluster, i, offset=0, ahead=0):
+    """Edges at which tap i of one cluster loads an update already in the model's pipeline, moved by offset.
+    With ahead, also the next updates of a line that has a window in every cycle, eight edges apart."""
     core = case.slice.core
     first_parts = set()
     for edge, events in core.events.items():
@@ -826,7 +827,7 @@ def update_edges(case, cluster, i, offset=0):
                 first_parts.add(edge - payload[3])
             if kind == "ram_read" and payload[0] == cluster:
                 first_parts.add(edge + model.READ_TO_ACCUMULATE)
-    return {edge + model.tap_part(i) + offset for edge in first_parts}
+    return {edge + 8 * n + model.tap_part(i) + offset for edge in first_parts for n in range(ahead + 1)}
 
 
 def error_word(e_i, e_q):
@@ -979,8 +980,9 @@ def run_ahb():
         yield from case.fabric_until(case.core_ready)
 
         # A request raised on a fabric edge that is also a core edge: the core takes it one edge later
-        coincident = next_coincident_fabric_edge(case, case.fabric_row + 4)
-        yield from case.fabric_until(lambda: case.fabric_row >= coincident - 2)
+        lead = 1 + model.REQUEST_EDGE
+        coincident = next_coincident_fabric_edge(case, case.fabric_row + 2 + lead)
+        yield from case.fabric_until(lambda: case.fabric_row >= coincident - lead)
         transfer = yield from case.read(ADDR_RADIUS[2])
         requests = [e for e in case.slice.fabric.log if e[0] == "request"]
         case.expect(requests[-1][1] == coincident, "request not on the coincident edge")
@@ -1021,7 +1023,7 @@ def run_ahb():
                 if not handshake_idle(case):
                     continue
                 act_edge = next_act_edge(case, case.fabric_row)
-                if act_edge in update_edges(case, cluster, i, offset):
+                if act_edge in update_edges(case, cluster, i, offset, ahead=1):
                     break
             if offset:
                 state.setdefault("early", []).append((cluster, i, act_edge - offset))
@@ -1044,7 +1046,7 @@ def run_ahb():
                 if not handshake_idle(case):
                     continue
                 act_edge = next_act_edge(case, case.fabric_row)
-                if act_edge in update_edges(case, X, 0, loop_edge - FIRST_PART_LOOP_EDGE):
+                if act_edge in update_edges(case, X, 0, loop_edge - FIRST_PART_LOOP_EDGE, ahead=1):
                     break
             state.setdefault("step_writes", []).append((loop_edge, act_edge))
             case.queue(Transfer(ADDR_CTRL, 1, ctrl_word(model.MODE_CMA, 1, step_x, step_y)))
@@ -1255,8 +1257,8 @@ def run_reset_fabric():
         yield from case.fabric_until(case.core_ready)
 
         # Fall just before the request edge of a write, with RADIUS1's data in the bundle. The
-        # write data goes to zero after the request edge and the core takes it after the 2nd edge
-        # after the fall, so data loaded at any edge but the request edge would show.
+        # master's hwdata is zero after the request edge and the core takes the bundle after the
+        # 2nd edge after the fall, so data loaded after the request edge would show.
         case.master.data_reset_by_pin = True
         tap = tap_address(rng.randrange(2), rng.randrange(model.TAPS_PER_ROW))
         writes = [("CTRL", ADDR_CTRL, ctrl_word(model.MODE_CMA, 1, 5, 5), ctrl_word(model.MODE_DD, 1, 0, 0),
@@ -1266,11 +1268,12 @@ def run_reset_fabric():
             for write_address, data in ((address, old), (ADDR_RADIUS[1], BUNDLE_DATA)):
                 transfer = yield from case.write(write_address, data)
                 case.expect(transfer.status == "okay", "write before the late fall failed")
-            yield from case.fabric_until(lambda: handshake_idle(case) and late_fall_fits(case, case.fabric_row + 2)
-                                         and case.slice.core_time(next_act_edge(case, case.fabric_row))
-                                         > case.slice.fabric_time(case.fabric_row + 3))
+            yield from case.fabric_until(
+                lambda: handshake_idle(case) and late_fall_fits(case, case.fabric_row + 1 + model.REQUEST_EDGE)
+                and case.slice.core_time(next_act_edge(case, case.fabric_row))
+                > case.slice.fabric_time(case.fabric_row + 2 + model.REQUEST_EDGE))
             taken = case.fabric_row + 1
-            fall, rise = late_fall(case, taken + 1)
+            fall, rise = late_fall(case, taken + model.REQUEST_EDGE)
             transfer = Transfer(address, 1, new)
             case.queue(transfer)
             while transfer.status is None:
@@ -1311,7 +1314,7 @@ def run_reset_fabric():
 
         # The slave takes transfers up to the 2nd edge after the pin falls, so the sweep
         # starts with falls two cycles ahead of the address phase
-        for cycle in range(-2, 8):
+        for cycle in range(-2, 11):
             for write in (1, 0):
                 yield from case.fabric_until(lambda: handshake_idle(case))
                 yield from case.fabric_wait(rng.randint(0, 3))
@@ -1493,8 +1496,9 @@ def run_tap_resets():
         # The slave takes transfers up to the 2nd edge after the pin falls, so the falls start
         # two cycles ahead of the address phase. The reset right after the request rises races
         # the core's capture, so it is tried most.
-        for cycle in range(-2, 8):
-            for _ in range(5 if cycle in (-1, 0) else 2):
+        racing = (model.REQUEST_EDGE - 2, model.REQUEST_EDGE - 1)
+        for cycle in range(-2, 11):
+            for _ in range(5 if cycle in racing else 2):
                 cluster, i = rng.randrange(2), rng.randrange(model.TAPS_PER_ROW)
                 old = tap_value({0})
                 new = tap_value({0, model.signed(old, 20)})
@@ -1771,6 +1775,9 @@ class ReleaseMaster(AhbMaster):
         inputs = FabricInputs(hready=bus_ready, hwdata=self.hwdata)
         if current is not None and current.write:
             inputs.hwdata = current.data
+            # Write data of a master that shares fabric_rst_n, at its reset value while the pin is low
+            if self.data_reset_by_pin and not case.slice.fabric.pin:
+                inputs.hwdata = 0
         if current is not None and outputs.hreadyout:
             current.status = "error" if outputs.hresp else "okay"
             current.value = outputs.hrdata

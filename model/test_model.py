@@ -121,6 +121,7 @@ def test_latency_and_first_window():
 
 
 def test_register_access_timing():
+    # Taken at fabric edge 31, data from the first data-phase cycle, request at edge 35
     slice_model = model.Slice(1500, 1700)
     slice_model.set_reset(40400, core_level=1, fabric_level=1)
     request_time = None
@@ -133,12 +134,16 @@ def test_register_access_timing():
                     inputs = FabricInputs(hsel=1, haddr=0x008, htrans=2, hwrite=1, hready=1)
                 if edge == 31:
                     inputs.hwdata = 0xABCD
+                if edge > 31:
+                    inputs.hwdata = 0x1357
                 slice_model.fabric_inputs = inputs
                 if slice_model.fabric.request and request_time is None:
                     request_time = slice_model.fabric_time(edge)
             elif slice_model.core.radii[0] == 0xABCD and act_edge is None:
                 act_edge = edge
+    assert request_time == slice_model.fabric_time(35)
     assert act_edge == slice_model.first_core_edge_after(request_time) + 2
+    assert slice_model.core.radii[0] == 0xABCD
 
 
 def run_fabric_reset(taken_edge=None):
@@ -176,6 +181,34 @@ def test_fabric_transfer_taken_in_reset():
     _, outputs = run_fabric_reset(43)
     responses = [(outputs[edge].hreadyout, outputs[edge].hresp) for edge in range(48, 51)]
     assert responses == [(0, 0), (1, 0), (1, 0)]
+
+
+def test_fabric_reset_in_core_write():
+    # CTRL written at fabric edge 31 over 0x0012, the pin falling in the cycle that ends with edge
+    # 31 + cycle and hwdata zero from that cycle on. The request rises at edge 35 only if that edge
+    # is no later than the 2nd after the fall.
+    outcomes = []
+    for cycle in range(10):
+        slice_model = model.Slice(1500, 1700)
+        slice_model.set_reset(40400, core_level=1, fabric_level=1)
+        fall = slice_model.fabric_time(30 + cycle) + 700
+        while not slice_model.clear_of_edges(fall) or not slice_model.clear_of_edges(fall + 31000):
+            fall += 100
+        slice_model.set_reset(fall, fabric_level=0)
+        slice_model.set_reset(fall + 31000, fabric_level=1)
+        while slice_model.fabric_edge < 70:
+            for domain, edge, _ in slice_model.advance():
+                if domain == "core" and edge == 50:
+                    slice_model.core.write_register(model.WORD_CTRL, 0x0012)
+                if domain == "fabric":
+                    inputs = FabricInputs(hready=1)
+                    if edge == 30:
+                        inputs = FabricInputs(hsel=1, haddr=0x004, htrans=2, hwrite=1, hready=1)
+                    if edge >= 30 and edge + 1 < 31 + cycle:
+                        inputs.hwdata = 0x9601
+                    slice_model.fabric_inputs = inputs
+        outcomes.append(slice_model.core.config_word())
+    assert outcomes == [0x0012] * 3 + [0x9601] * 7, ["0x%04x" % value for value in outcomes]
 
 
 def run_dd_gapped(error_delay, windows, extra=None):

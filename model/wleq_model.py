@@ -556,6 +556,9 @@ class CoreDomain:
 
 WAIT, ERROR_FIRST, ERROR_SECOND, IDLE, ZERO_WAIT, DONE, RELEASE = range(7)
 STALL_CLEAR_EDGES = 5
+# Write data loaded at the 1st data-phase edge of a core access, request raised from the 4th
+DATA_LOAD_EDGE = 1
+REQUEST_EDGE = 4
 
 
 class FabricDomain:
@@ -570,6 +573,7 @@ class FabricDomain:
         self.address_word = 0
         self.write = 0
         self.write_data = 0
+        self.taken_edge = None
         self.log = []
         self.last_in_reset = True
         self.pending = 0
@@ -627,13 +631,15 @@ class FabricDomain:
             return FabricOutputs(0, 0, 1)
 
         if self.phase == WAIT:
+            data_edge = edge - self.taken_edge
+            if data_edge == DATA_LOAD_EDGE:
+                self.write_data = inputs.hwdata
             if core_in_reset:
                 self.request = 0
                 self.phase = ERROR_FIRST
                 self.log.append(("error", edge, self.address_word, self.write))
                 return FabricOutputs(0, 0, 1)
-            if not self.request and not acknowledge_seen:
-                self.write_data = inputs.hwdata
+            if not self.request and not acknowledge_seen and data_edge >= REQUEST_EDGE:
                 self.request = 1
                 self.log.append(("request", edge, self.address_word, self.write))
                 return FabricOutputs(0, 0, 0)
@@ -657,6 +663,7 @@ class FabricDomain:
             self.log.append(("taken", edge, word, inputs.hwrite))
             if is_core_register(word):
                 self.phase = WAIT
+                self.taken_edge = edge
                 self.address_word = word
                 self.write = inputs.hwrite
                 return FabricOutputs(0, 0, 0)

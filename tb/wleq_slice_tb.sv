@@ -14,12 +14,13 @@ module wleq_slice_tb;
   localparam int REPORT_LIMIT = 10;
   localparam int STOP_LIMIT = 40;
 
-  // Longest run of hreadyout low with both resets high. When a core access
-  // completes at fabric edge f, the acknowledge falls within three core edges
-  // (3609 ps) and the fabric acts on it at its third edge after that, f+4 at
-  // the latest. The next access, taken at f+1, raises its request at f+4 and
-  // the same round trip completes it at f+8, so hreadyout is low for seven cycles.
-  localparam int MAX_WAIT_CYCLES = 7;
+  // Longest run of hreadyout low with both resets high. A core access taken at
+  // fabric edge a raises its request at a+4. The acknowledge of an access that
+  // completed at a-1 falls within three core edges (3609 ps) and the fabric acts
+  // on it at its third edge after that, a+3 at the latest, so it never delays the
+  // request. The same round trip for the new request completes it at a+8, so
+  // hreadyout is low for eight cycles.
+  localparam int MAX_WAIT_CYCLES = 8;
 
   // Case rows, packed as the generator writes them
   typedef struct packed {
