@@ -96,9 +96,6 @@ class AhbMaster:
         current = self.data_phase
         if current is not None and current.write:
             inputs.hwdata = current.data
-            # Write data of a master that shares fabric_rst_n, at its reset value while the pin is low
-            if self.data_reset_by_pin and not case.slice.fabric.pin:
-                inputs.hwdata = 0
         if current is not None and outputs.hreadyout:
             current.status = "error" if outputs.hresp else "okay"
             current.value = outputs.hrdata
@@ -123,8 +120,19 @@ class AhbMaster:
             if self.data_phase is None or not self.data_phase.write:
                 inputs.hwdata = case.rng.getrandbits(32)
 
+        # A master that shares fabric_rst_n clears hwdata as the pin falls. Rows are whole cycles,
+        # so the cycle in which it falls already carries zero, as the slave would sample it.
+        if self.data_reset_by_pin and self.pin_low_in_cycle(edge):
+            inputs.hwdata = 0
+
         self.hwdata = inputs.hwdata
         return inputs
+
+    def pin_low_in_cycle(self, edge):
+        slice_model = self.case.slice
+        end = slice_model.fabric_time(edge + 1)
+        return not slice_model.fabric.pin or any(
+            time < end and level == 0 for time, _, level in slice_model.pin_events)
 
     def busy(self):
         return bool(self.queue) or self.data_phase is not None
@@ -1246,6 +1254,7 @@ def run_reset_fabric():
     rng = case.rng
     results = []
     late = []
+    swept = []
 
     def ctrl_view(value):
         return value & 0xFF13
@@ -1257,8 +1266,8 @@ def run_reset_fabric():
         yield from case.fabric_until(case.core_ready)
 
         # Fall just before the request edge of a write, with RADIUS1's data in the bundle. The
-        # master's hwdata is zero after the request edge and the core takes the bundle after the
-        # 2nd edge after the fall, so data loaded after the request edge would show.
+        # master's hwdata is zero from the request edge and the core takes the bundle after the
+        # 2nd edge after the fall, so data loaded at the request edge or later would show.
         case.master.data_reset_by_pin = True
         tap = tap_address(rng.randrange(2), rng.randrange(model.TAPS_PER_ROW))
         writes = [("CTRL", ADDR_CTRL, ctrl_word(model.MODE_CMA, 1, 5, 5), ctrl_word(model.MODE_DD, 1, 0, 0),
@@ -1288,6 +1297,65 @@ def run_reset_fabric():
                         "%s left 0x%x after a fall before its request edge, written 0x%x over 0x%x"
                         % (name, back.value, view(new), view(old)))
             late.append((name, address, fall, values[back.value]))
+
+        # Fall in each cycle of a core write, from its address phase to its completing cycle, with
+        # the master's hwdata cleared by the pin. A read just ahead of the write keeps the
+        # acknowledge seen high into the write's data phase, up to the request edge.
+        radius = rng.randrange(3)
+        tap = tap_address(rng.randrange(2), rng.randrange(model.TAPS_PER_ROW))
+        writes = [("CTRL", ADDR_CTRL, ctrl_word(model.MODE_DD, 1, 6, 9), ctrl_word(model.MODE_RDE, 0, 9, 6),
+                   ctrl_view),
+                  ("RADIUS%d" % radius, ADDR_RADIUS[radius], 0x3C5A, 0xC3A5, lambda value: value & 0xFFFF),
+                  ("tap", tap, 0x5A3C1, 0xA5C3E, tap_view)]
+        for name, address, old, new, view in writes:
+            case.expect(len({view(old), view(new), 0}) == 3, "%s values not distinct" % name)
+            for back_to_back in (False, True):
+                cycle = 0
+                while True:
+                    yield from case.fabric_until(lambda: handshake_idle(case))
+                    transfer = yield from case.write(address, old)
+                    case.expect(transfer.status == "okay", "write before the fall failed")
+                    yield from case.fabric_until(lambda: handshake_idle(case))
+                    transfer = Transfer(address, 1, new | (rng.getrandbits(12) << 20))
+                    if back_to_back:
+                        ahead = Transfer(address)
+                        case.queue(ahead, transfer)
+                        yield from case.fabric_until(
+                            lambda: case.master.data_phase is ahead and case.fabric_out.hreadyout)
+                    else:
+                        case.queue(transfer)
+                    taken = case.fabric_row + 1
+                    fall = case.clear_time(case.slice.fabric_time(taken + cycle - 1) + rng.randint(150, 2100))
+                    rise = case.clear_time(fall + FABRIC_RESET_MINIMUM_PS + rng.randint(0, 2000))
+                    case.slice.set_reset(fall, fabric_level=0)
+                    case.slice.set_reset(rise, fabric_level=1)
+                    acknowledged = []
+                    while transfer.status is None:
+                        yield
+                        if case.slice.fabric.acknowledge_sync[1]:
+                            acknowledged.append(case.fabric_row + 1 - taken)
+                    case.expect(transfer.taken_edge == taken, "%s write not taken when planned" % name)
+                    if back_to_back:
+                        case.expect(ahead.value == view(old), "%s read ahead of the write 0x%x" % (name, ahead.value))
+                        case.expect(1 in acknowledged and model.REQUEST_EDGE not in acknowledged,
+                                    "%s write saw the acknowledge at data-phase edges %s" % (name, acknowledged))
+                    yield from case.fabric_until(lambda: case.now() > rise)
+                    yield from case.fabric_until(lambda: handshake_idle(case))
+                    back = yield from case.read(address)
+                    values = {view(old): "old", view(new): "new"}
+                    case.expect(back.status == "okay" and back.value in values,
+                                "%s left 0x%x after a fall in cycle %d of its write, written 0x%x over 0x%x"
+                                % (name, back.value, cycle, view(new), view(old)))
+                    # The request rises at the 4th data-phase edge, which must come by the 2nd edge after the fall
+                    want = "new" if cycle + 1 >= model.REQUEST_EDGE else "old"
+                    case.expect(values[back.value] == want, "%s %s after a fall in cycle %d of its write"
+                                % (name, values[back.value], cycle))
+                    swept.append((name, back_to_back, cycle, values[back.value], transfer.status))
+                    if back_to_back and cycle == model.REQUEST_EDGE:
+                        break
+                    if transfer.status == "okay" and transfer.done_edge <= taken + cycle:
+                        break
+                    cycle += 1
         case.master.data_reset_by_pin = False
 
         # ID read at the 2nd edge after the fall, served before the reset acts
@@ -1371,6 +1439,10 @@ def run_reset_fabric():
     case.expect(len(writes) > sum(1 for r in results if r[1] and r[2] == "okay"),
                 "no write carried out after its response was lost")
     case.notes.append("late falls %s" % ", ".join("%s %s" % (r[0], r[3]) for r in late))
+    for name, back_to_back in sorted({(r[0], r[1]) for r in swept}):
+        case.notes.append("%s write%s, falls by cycle %s" % (name, " after a read" if back_to_back else "", "".join(
+            ("n" if r[3] == "new" else "o") + ("" if r[4] == "lost" else "*")
+            for r in swept if r[:2] == (name, back_to_back))))
     case.notes.append("outcomes by cycle %s, %d writes carried out" % (
         "".join("L" if r[2] == "lost" else "o" for r in results), len(writes)))
     return case
@@ -1775,9 +1847,6 @@ class ReleaseMaster(AhbMaster):
         inputs = FabricInputs(hready=bus_ready, hwdata=self.hwdata)
         if current is not None and current.write:
             inputs.hwdata = current.data
-            # Write data of a master that shares fabric_rst_n, at its reset value while the pin is low
-            if self.data_reset_by_pin and not case.slice.fabric.pin:
-                inputs.hwdata = 0
         if current is not None and outputs.hreadyout:
             current.status = "error" if outputs.hresp else "okay"
             current.value = outputs.hrdata
