@@ -691,7 +691,8 @@ def run_dd():
         state["disabled"] = True
         yield from case.fabric_until(lambda: "disabled_done" in state)
         for address in ADDR_DROP:
-            yield from case.read(address)
+            transfer = yield from case.read(address)
+            case.expect(64 <= transfer.value < 128, "drop count 0x%x after the refusals" % transfer.value)
 
     def line(signal):
         row = case.core_row
@@ -776,7 +777,10 @@ def run_dd():
         yield from case.core_until(lambda: "disabled" in state)
         yield from case.core_until(lambda: case.core_row >= core_quiet_edge(case))
         recovery.pending.clear()
+        # Refusals go on until both drop counters have passed 64, so their upper bits are read as ones
         for _ in range(80):
+            yield line(signal)
+        while min(case.slice.core.drop) < 80:
             yield line(signal)
         yield from case.core_idle(4)
         state["disabled_done"] = True
