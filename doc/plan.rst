@@ -753,6 +753,8 @@ Directed runs check the corners where errors, requests and resets meet.
      - Errors returned 200 and 2,000 cycles late across core resets of 2,048 cycles all arrive during the reset, and the taps afterwards follow later errors only.
    * - ``reset_fabric``
      - A fabric reset that falls 40 ps before the request edge of a ``CTRL`` write or a tap write, with the previous write's data (``RADIUS1``) still in the request bundle, leaves the slave working up to the 2nd edge and in reset from the 3rd. The request is raised and the register reads back the written value, never ``RADIUS1``'s data. A zero-wait ID read taken at the 2nd edge after a fall is served.
+   * - ``reset_fabric``
+     - The bus master clears ``hwdata`` when ``fabric_rst_n`` falls, and the pin falls in each cycle of a ``CTRL``, a ``RADIUS`` and a tap write, from the address phase to completion, both alone and right behind a read of the same register whose acknowledge the write still sees high. The register reads back its old value after a fall in the address phase or the 1st or 2nd data-phase cycle and the written value after a later one, never the cleared data.
    * - ``tap_resets``
      - A fabric reset in any cycle of a tap write leaves the tap at the written or the old value.
    * - ``tap_resets``
