@@ -14,7 +14,8 @@ Every figure below names the run it comes from. Run F5 is one ``make signoff``
 from a clean checkout at commit 4115683: both levels built from RTL to GDS by
 the flow, with the sign-off run of each level. Neither level is signed off in F5.
 Run F14, one ``make signoff`` from a clean checkout at commit f086014, signs off
-both levels with flat timing met (see Sign-off status); figures from F14 and
+both levels with flat timing met, and run F16 does the same on the current RTL
+(see Sign-off status). Figures from F14 and
 other runs are named as such, and figures that rest on the SRAM's typical-only
 model are marked as estimates.
 
@@ -618,16 +619,17 @@ delay cells, which are RVT, in place of chains of BUFx2.
 Sign-off status
 ---------------
 
-Run F15 (``make signoff`` of commit 21c77e8, whose RTL retimes the fabric
-reset in the AHB slave) gives SIGNOFF PASS for the partition, with setup
-+27.5 ps at SS and hold +6.4 ps at FF. The slice passes every check but its
-record, whose count of excepted endpoints the RTL change moved, and gives SIGNOFF
-PASS once its figures are recorded from F15's layout: setup +2.6 ps at SS, hold
-+9.4 ps at FF, clock slew 37.7 ps at TT, the port registers within 43.1 ps of
+Run F16 (``make signoff`` of commit 69b5112, whose RTL holds a write's
+request until the 4th data-phase edge) gives SIGNOFF PASS at both levels, with
+the slice's figures recorded from F16's layout. The partition has setup
++27.5 ps at SS and hold +6.4 ps at FF. The slice has setup +4.6 ps at SS, hold
++5.9 ps at FF, clock slew 28.3 ps at TT, the port registers within 42.6 ps of
 their mean clock arrival and a static drop of 0.92%. Flat timing of both levels
-is met in both modes at SS and FF (``func`` setup +8.7 ps at SS, hold +7.0 ps at
-FF; ``shift`` hold +9.6 ps at FF). Run F14 (commit f086014) had signed off both
-levels on the RTL before that change. The runs before it, from F5 on, are summarized below.
+is met in both modes at SS and FF (``func`` setup +4.6 ps at SS, hold +7.0 ps at
+FF; ``shift`` hold +10.1 ps at FF). Run F15 (commit 21c77e8) and run F14 (commit
+f086014) had signed off both levels on the RTL before that change, F14 also
+before the fabric reset's retiming. The runs before them, from F5 on, are
+summarized below.
 
 Run F6 (commit f704089) closed the ``test_mode`` items below: the port has its
 buffer and ``shift`` hold passes. It left setup at -0.9 ps on one endpoint and

@@ -333,6 +333,26 @@ extraction, except where a sign-off run is named.
      - 0
      - 0
      - 70.4%, 52,616 placed cells, IR drop 0.92%, 120.86 mW, clock slew 35.3 ps at TT, port registers within 30.8 ps of their mean; flat met in both modes at SS and FF (setup +5.5, hold +7.1 at FF)
+   * - F16
+     - 69b5112
+     - wleq_partition
+     - GDS, F15's layout (stages up to date on a copy of F15's build), ``make signoff`` with the mended AHB slave in the bench, SIGNOFF PASS
+     - +27.5 (sign-off)
+     - 0
+     - +6.4 (sign-off, FF)
+     - 0
+     - 0
+     - 57.5%, 24,922 placed cells, 13.19 mW, wire 120,202 um; F14's record compared (17 of 17); ``--release`` SIGNOFF PASS
+   * - F16
+     - 69b5112
+     - wleq_slice
+     - GDS after two ECO rounds, built again from synthesis, ``make signoff``; figures recorded by ``--record`` beside it, SIGNOFF PASS (30 checks), and ``--release`` SIGNOFF PASS
+     - +4.6 (sign-off; flow +4.6)
+     - 0
+     - +5.9 (sign-off, FF)
+     - 0
+     - 0
+     - 70.4%, 52,754 placed cells, IR drop 0.92%, 120.70 mW, clock slew 28.3 ps at TT, port registers within 42.6 ps of their mean; flat met in both modes at SS and FF (setup +4.6, hold +7.0 at FF); the top's figures recorded
    * - F15
      - 21c77e8
      - wleq_partition
@@ -459,7 +479,7 @@ levels, the trial global route and the partition's trial clock tree
 (trial-placement.rst), the first full pass to GDS and sign-off
 (full-pass.rst), the partition's hold buffers (hold-buffers.rst), the top's power
 grid for static drop (ir-grid.rst), the closure of the top with trials K1, B1, S1, L1 and E2,
-probes U1, Q1, Q2, A1 and A2, and the clean runs F5 to F15 (closure.rst), and the ECO stage on F3's routed
+probes U1, Q1, Q2, A1 and A2, the clean runs F5 to F15 and run F16 (closure.rst), and the ECO stage on F3's routed
 top and its rounds (eco.rst).
 
 Pictures

@@ -17,16 +17,16 @@ wleq_partition,wire_length_um,120202
 wleq_slice,bench_adapt_loop_cycles,11
 wleq_slice,bench_sample_to_symbol_cycles,10
 wleq_slice,bench_symbols_per_pol_cycle,4
-wleq_slice,cell_area_um2,7139.17
+wleq_slice,cell_area_um2,7178.57
 wleq_slice,core_area_um2,110762
 wleq_slice,die_area_um2,112401
 wleq_slice,excepted_endpoints,8562
 wleq_slice,exceptions,16
-wleq_slice,hold_slack_ns,0.009393
+wleq_slice,hold_slack_ns,0.005912
 wleq_slice,max_delays_ns,13.007
 wleq_slice,period_ns,1.203
-wleq_slice,power_mw,120.924
-wleq_slice,setup_slack_ns,0.002639
-wleq_slice,synth_cells,39882
-wleq_slice,timed_endpoints,31552
-wleq_slice,wire_length_um,837650
+wleq_slice,power_mw,120.695
+wleq_slice,setup_slack_ns,0.004554
+wleq_slice,synth_cells,39820
+wleq_slice,timed_endpoints,31560
+wleq_slice,wire_length_um,838322

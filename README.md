@@ -11,22 +11,22 @@ and holds an AHB-Lite register slave on its own fabric clock.
 
 ![wleq_slice after routing](runs/images/wleq_slice_final.png)
 
-The design is **signed off at both levels**. Run F15 (`runs/closure.rst`) is
-`make signoff` of commit 21c77e8 on a build folder that started empty. It gave
-**SIGNOFF PASS** for `wleq_partition` (29 checks, record compared), met flat
-timing across both levels (`scripts/flat_timing.tcl`) in both modes at SS and
-FF, and passed every project script (19 of the 20 steps of `scripts/signoff.sh`;
-the 20th is the top's sign-off). `wleq_slice` passed every check but its
-record: with the RTL change of f45c794 the count of endpoints under exceptions
-fell by 78 (8,562 against F14's 8,640). The top's figures were therefore
-recorded again from F15's layout with `signoff run --record`, which gave SIGNOFF
-PASS (29 checks). The top's setup margin is +2.6 ps at SS, on `scan_in[19]` into
-`u_part_y0`, and its hold margin +9.4 ps at FF; flat hold is +7.0 ps at FF.
-`signoff run --release` against the record then gave SIGNOFF PASS at both
-levels (29 and 30 checks).
+The design is **signed off at both levels**. Run F16 (`runs/closure.rst`) is
+`make signoff` of commit 69b5112, with the RTL that holds a write's request until
+its 4th data-phase edge, on a copy of F15's build folder: the partition's stages
+were up to date, and the top was built again from synthesis. It gave **SIGNOFF
+PASS** for `wleq_partition` (29 checks, record compared) and `wleq_slice` (30
+checks), met flat timing across both levels (`scripts/flat_timing.tcl`) in both
+modes at SS and FF, and passed every project script (`signoff: 20 passed, 0
+failed`). The top's figures were recorded from F16's layout by `signoff run
+--record` beside that run, so the top's record check in it compared against
+F16's own figures. `signoff run --release` then gave SIGNOFF PASS at both levels
+(29 and 30 checks). The top's setup margin is +4.6 ps at SS and its hold margin
++5.9 ps at FF; flat hold is +7.0 ps at FF.
 
-Run F14 (commit f086014) signed off both levels on the RTL before the fabric
-reset's retiming; its layout no longer stands. Earlier runs each missed by one item: F13 (commit 8c4bdbf) failed the top's
+Run F15 (commit 21c77e8) signed off both levels on the RTL before that change,
+and F14 (commit f086014) on the RTL before the fabric reset's retiming; their
+layouts no longer stand. Earlier runs each missed by one item: F13 (commit 8c4bdbf) failed the top's
 setup by 4.6 ps on `scan_in[19]`, which the flow's ECO had timed from another
 reference register than sign-off's (fixed in a5f89b0: the ECO rounds and the
 final stage read the SDC again once the extracted parasitics stand); F12 failed
@@ -35,53 +35,54 @@ the top's clock check on one port register put late by the clock tree stage
 of setup and 4.8 ps of hold (closed by the margins of e453c5d).
 
 The RTL is **frozen** (see the specification, RTL freeze). A later RTL change
-needs a reason from a report, a review or a failing test. The two made since
-the freeze name run F3's setup report and the fabric reset's untimed paths into
-the AHB slave (commit f45c794). The frozen outlines are 98 x 90 um for
+needs a reason from a report, a review or a failing test. The three made since
+the freeze name run F3's setup report, the fabric reset's untimed paths into
+the AHB slave (commit f45c794), and the write data that a bus master in reset
+clears, which that retiming let the slave send to the core (commit 76875fa). The frozen outlines are 98 x 90 um for
 the partition and 464.16 x 242.16 um for the top (1.92:1, 112,401 um2).
 
 ## Targets and results
 
-Every figure comes from run F15, `make signoff` of commit 21c77e8 on a build
-folder that started empty (`runs/closure.rst`), unless another run is named.
+Every figure comes from run F16, `make signoff` of commit 69b5112
+(`runs/closure.rst`), unless another run is named.
 Timing is sign-off's, with extracted parasitics and 5% OCV.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Setup at SS, 5% OCV, core clock 1.203 ns | WNS >= 0 | partition +27.5 ps; top +2.6 ps on `scan_in[19]` into `u_part_y0` (F14: +7.6 ps) | F15 |
-| Hold at SS and FF | >= 0 | partition +6.4 ps; top +9.4 ps, `func` and `shift` (F12: +0.6 ps) | F15 |
-| Shift mode at 100 MHz | setup and hold met | partition met (setup +4,474.5 ps); top setup +3,968.9 ps, hold as above | F15 |
-| Fabric clock 2.5 ns, AHB in and out 1.25 ns | met | met | F15 |
-| Clock slew at TT | at most 60 ps | partition 42.4 ps, top 37.7 ps (F10: 58.0 ps); the partitions' clock pins, which sign-off does not judge, held to 30 ps by the flow (F8: up to 191 ps at SS) | F15 |
-| Port registers' clock arrival | within 5% of the period (60.2 ps) of the mean, every corner | 43.1 ps at worst (F12: 91.0 ps, failed) | F15 |
-| Symbols per polarization per cycle | 4 | 4.000 | bench `workload`, RTL, F5, F8, F10, F13, F14 and F15 netlists |
-| Sample in to symbol out | at most 11 cycles | 10 | bench `workload`, RTL, F5, F8, F10, F13, F14 and F15 netlists |
-| CMA adaptation loop | at most 12 cycles | 11 to the last part in all eight partitions (9 and 10 for parts 0 and 1) | bench `workload`, RTL, F5, F8, F10, F13, F14 and F15 netlists |
-| SLVT instances | 0 | 0 in both final netlists and GDS | `scripts/count_vt.py`, F15 |
-| RVT share of cells | at least 30% | partition 81.8%, top 75.1% of the final netlists (80.4% of the whole GDS) | `scripts/count_vt.py`, F15 |
-| Static IR drop | 0.5% partition, 2.0% top | partition 0.18%, top 0.92% | F15 |
-| Power at the workload (TT) | reported | partition 13.23 mW, whole slice 120.9 mW (SRAM from its typical model, an estimate) | F15 |
-| DRC, LVS | clean | 0 violations, LVS passes, at both levels | F15 |
-| Die area | 8,820 um2 partition, 112,401 um2 top | 8,820 um2 (98 x 90 um), 112,401 um2 (464.16 x 242.16 um) | F15 |
-| Partition utilization | 54% at RTL freeze | 57.5% routed | F15 |
-| Spine routing (review R1) | no overflow | 0 at global route | F15 |
-| Cells | about 214,000 | 251,802 placed (8 x 24,922 + 52,426) | F15 |
-| Top's own cells | 42,000 at synthesis | 37,547 logic cells | sign-off `size`, F15 |
-| Scan chains | every chain flushed | 4 in the partition and 45 through the whole top, all passing | `make scan-partition`, `scan-slice`, F15 |
-| Flat timing across both levels | setup and hold met | met: `func` setup +8.7 ps at SS, hold +7.0 ps at FF; `shift` hold +9.6 ps at FF, setup +4,286.7 ps at SS | `scripts/flat_timing.tcl`, F15 |
+| Setup at SS, 5% OCV, core clock 1.203 ns | WNS >= 0 | partition +27.5 ps; top +4.6 ps from `u_tap_engine_x.step_shift[3]` into a tap accumulator (F15: +2.6 ps) | F16 |
+| Hold at SS and FF | >= 0 | partition +6.4 ps; top +5.9 ps, `func` and `shift` (F15: +9.4 ps, F12: +0.6 ps) | F16 |
+| Shift mode at 100 MHz | setup and hold met | partition met (setup +4,474.5 ps); top setup +3,807.4 ps, hold as above | F16 |
+| Fabric clock 2.5 ns, AHB in and out 1.25 ns | met | met | F16 |
+| Clock slew at TT | at most 60 ps | partition 42.4 ps, top 28.3 ps (F10: 58.0 ps); the partitions' clock pins, which sign-off does not judge, held to 30 ps by the flow (F8: up to 191 ps at SS) | F16 |
+| Port registers' clock arrival | within 5% of the period (60.2 ps) of the mean, every corner | 42.6 ps at worst (F12: 91.0 ps, failed) | F16 |
+| Symbols per polarization per cycle | 4 | 4.000 | bench `workload`, RTL, F5, F8, F10, F13, F14, F15 and F16 netlists |
+| Sample in to symbol out | at most 11 cycles | 10 | bench `workload`, RTL, F5, F8, F10, F13, F14, F15 and F16 netlists |
+| CMA adaptation loop | at most 12 cycles | 11 to the last part in all eight partitions (9 and 10 for parts 0 and 1) | bench `workload`, RTL, F5, F8, F10, F13, F14, F15 and F16 netlists |
+| SLVT instances | 0 | 0 in both final netlists and GDS | `scripts/count_vt.py`, F16 |
+| RVT share of cells | at least 30% | partition 81.8%, top 75.7% of the final netlists (80.5% of the whole GDS) | `scripts/count_vt.py`, F16 |
+| Static IR drop | 0.5% partition, 2.0% top | partition 0.18%, top 0.92% | F16 |
+| Power at the workload (TT) | reported | partition 13.19 mW, whole slice 120.7 mW (SRAM from its typical model, an estimate) | F16 |
+| DRC, LVS | clean | 0 violations, LVS passes, at both levels | F16 |
+| Die area | 8,820 um2 partition, 112,401 um2 top | 8,820 um2 (98 x 90 um), 112,401 um2 (464.16 x 242.16 um) | F16 |
+| Partition utilization | 54% at RTL freeze | 57.5% routed | F16 |
+| Spine routing (review R1) | no overflow | 0 at global route | F16 |
+| Cells | about 214,000 | 252,130 placed (8 x 24,922 + 52,754) | F16 |
+| Top's own cells | 42,000 at synthesis | 37,485 logic cells | sign-off `size`, F16 |
+| Scan chains | every chain flushed | 4 in the partition and 45 through the whole top, all passing | `make scan-partition`, `scan-slice`, F16 |
+| Flat timing across both levels | setup and hold met | met: `func` setup +4.6 ps at SS, hold +7.0 ps at FF; `shift` hold +10.1 ps at FF, setup +4,175.8 ps at SS | `scripts/flat_timing.tcl`, F16 |
 
 ## Threshold voltages
 
 `scripts/count_vt.py` counts every standard cell by Vt, with tap, fill and decap
 cells apart, in each level's final netlist and GDS. The RVT share is taken over
-the standard cells alone, against the floor of 30%. Run F15:
+the standard cells alone, against the floor of 30%. Run F16:
 
 | Level and source | RVT | LVT | SLVT | Standard cells | RVT share | Tap | Fill | Decap |
 |---|---|---|---|---|---|---|---|---|
 | `wleq_partition` final netlist | 20,384 | 4,538 | 0 | 24,922 | 81.8% | not written | not written | not written |
 | `wleq_partition` GDS | 20,384 | 4,538 | 0 | 24,922 | 81.8% | 1,141 | 13,207 | 15,631 |
-| `wleq_slice` final netlist (own cells) | 39,373 | 13,053 | 0 | 52,426 | 75.1% | not written | not written | not written |
-| `wleq_slice` GDS (own cells and eight partitions) | 202,445 | 49,357 | 0 | 251,802 | 80.4% | 18,238 | 137,758 | 233,446 |
+| `wleq_slice` final netlist (own cells) | 39,949 | 12,805 | 0 | 52,754 | 75.7% | not written | not written | not written |
+| `wleq_slice` GDS (own cells and eight partitions) | 203,021 | 49,109 | 0 | 252,130 | 80.5% | 18,238 | 137,904 | 233,323 |
 
 The flow writes its netlists without physical cells, so only the GDS counts
 them. The slice's GDS holds its own cells and eight times the partition's.
@@ -100,7 +101,7 @@ starts and from all ones. Every start gave the same figures.
 | CMA loop to the last part in all eight partitions | 11 cycles | 11 cycles | 11 cycles |
 
 All three columns are from run F5 (`signoff run` at both levels, bench and
-gatesim checks); the sign-offs of runs F8 and F15 gave the same figures at both levels. The figures were also taken on F3's netlists with all nine
+gatesim checks); the sign-offs of runs F8, F15 and F16 gave the same figures at both levels. The figures were also taken on F3's netlists with all nine
 netlists joined, which sign-off does not do, and were the same (4.000, 10, 11).
 
 ## Closed and open
@@ -111,9 +112,10 @@ its twelve test cases; the RTL of both levels, frozen; the testbench, which
 passes every run against the model with AHB protocol checks; coverage and
 mutants at both levels, in CI; the four-state reset run; the scan shift
 simulation of both levels; the flow from RTL to GDS at both levels with its ECO
-stage; the sign-off of both levels with flat timing met in one run on an empty
-build folder (F15), with the partition's figures in `runs/signoff.csv` recorded
-from F14 (F15's partition matches all 17 of them) and the top's from F15; and at the
+stage; the sign-off of both levels with flat timing met in one run (F16, on
+F15's partition, which F15 built on an empty build folder), with the partition's
+figures in `runs/signoff.csv` recorded from F14 (F16's partition matches all 17
+of them) and the top's from F16; and at the
 top every class that F3 missed (setup, `func` hold, clock slew, slew, port
 buffers at the AHB ports, IR drop, flat timing), with the `scan_out` slew pins
 of F6 and F7.
@@ -122,28 +124,32 @@ The partition's hold cells are explained and cut from 2,836 to about 1,000
 
 Open (none is a sign-off item, and there is no `signoff/pending`):
 
-* The top's setup margin is very small: +2.6 ps at SS in F15, on `scan_in[19]`
-  into `u_part_y0`, where the flow's last ECO round and final stage read
-  +5.0 ps. In F14 the two agreed to 0.1 ps on the same path; in F15 they differ
-  by 2.4 ps, and the cause has not been traced. An ECO round repairs setup to a
-  margin of 5 ps and runs only while something is negative, so a later change
-  anywhere in the top will likely need its rounds again.
-* The ECO's detailed route stopped on pins without access (DRT-1231) twice in
-  F15's round 1 and once in round 2; each retry reroutes the nets of the pins
-  named so far, and round 1 routed at its third and last attempt. The list of
-  such pins starts empty in every round, so round 2 met the first pin of round 1
-  again. A fourth such stop in one round would end the run.
+* The top's setup margin is small: +4.6 ps at SS in F16, from
+  `u_tap_engine_x.step_shift[3]` into a tap accumulator, where the flow's final
+  stage read the same. In F15 the two disagreed by 2.4 ps on `scan_in[19]` into
+  `u_part_y0` (flow +5.0 ps, sign-off +2.6 ps), and that cause has not been
+  traced. An ECO round repairs setup to a margin of 5 ps and runs only while
+  something is negative, so a later change anywhere in the top will likely need
+  its rounds again.
+* The ECO's detailed route can stop on a pin without access (DRT-1231): once
+  in F16's round 1, twice in F15's round 1 and once in its round 2. Each retry
+  reroutes the nets of the pins named so far, and the list starts empty in every
+  round. A round now has five attempts (three up to F15), so a sixth such stop
+  in one round would end the run.
 * The top's hold margin varies from run to run: F12's sign-off read +0.6 ps at
-  FF after one ECO round, F13's and F14's +10.0 ps after two, F15's +9.4 ps. Every repair at
-  the top aims for 10 ps, but the ECO's rerouted wires can read worse than its estimate, and
-  the stage stops once nothing is negative.
-* Fixed and read in F12 to F15: the register clock slew at the top. A register
+  FF after one ECO round, F13's and F14's +10.0 ps after two, F15's +9.4 ps and
+  F16's +5.9 ps. Every repair at the top aims for 10 ps, but the ECO's rerouted
+  wires can read worse than its estimate (F16's round 2 estimated +10.0 ps and
+  its routed result read +5.9 ps), and the stage stops once nothing is negative.
+* Fixed and read in F12 to F16: the register clock slew at the top. A register
   hung directly on a branch net of the tree (F10's
   `u_core_regs.u_request_sync.stable`, 58.0 ps at TT against 60) now gets a
-  buffer of its own: 37.6 ps at TT in F12, 35.3 ps in F13 and F14, 37.7 ps in F15. The ECO stage now
+  buffer of its own: 37.6 ps at TT in F12, 35.3 ps in F13 and F14, 37.7 ps in F15
+  and 28.3 ps in F16. The ECO stage now
   upsizes the driver of any net still within 10% of a slew or capacitance limit
   on the extracted parasitics, which E2's two slew pins needed (probe U1);
-  none of the rounds from F12 to F15 had one to upsize.
+  none of the rounds from F12 to F15 had one to upsize, and F16's round 2
+  upsized two buffers.
 * Weaknesses found and left: the partitions' data inputs see edges up to
   62.5 ps at SS in F10 (726 of 4,312 over the views' 30 ps;
   `scripts/block_input_slew.tcl`, a report that judges nothing), which only flat
@@ -158,9 +164,16 @@ Open (none is a sign-off item, and there is no `signoff/pending`):
 * The bench cannot show the fabric reset hazard that f45c794 removes, since in a
   simulation without delays every flip-flop sees the reset on the same edge.
   The `reset_fabric` case that drops `fabric_rst_n` 40 ps before a write's
-  request edge fails on the earlier RTL through the documented timing (the
-  slave in reset from the 3rd edge, so the request is raised and the written
-  value reads back), not through a corrupted register.
+  request edge fails on that earlier RTL through the documented timing, not
+  through a corrupted register. Likewise the bench's master changes `hwdata` by
+  whole cycles, so the race between the master's clear and the slave's sample of
+  the pin around one edge, which 76875fa's extra edge covers, is argued, not
+  simulated. The case that clears `hwdata` at the fall does fail on the RTL
+  before 76875fa, with `CTRL`, a radius and a tap read back as zero after falls
+  in the address-phase and 1st data-phase cycles.
+* No run has the previous access's acknowledge still seen high at the 4th
+  data-phase edge of a core access, since with the rated clocks it is always
+  low by then, so the request's wait for it at that edge is not exercised.
 
 Survivors of the mutant runs are argued equivalent in `runs/full-pass.rst`.
 
